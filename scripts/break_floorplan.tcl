@@ -8,4 +8,20 @@ set height [[$macro getMaster] getHeight]
 $macro setPlacementStatus PLACED
 $macro setLocation [expr {[$core xMax] - round($keepout_size * [$block getDbUnitsPerMicron])}] [expr {[$core yMax] - $height}]
 $macro setPlacementStatus FIRM
+
+# and an unrouted net gets an M3 wire across the keep-out
+set x0 [expr {[$core xMax] - round($keepout_size * [$block getDbUnitsPerMicron]) - 1000}]
+set y0 [expr {[$core yMax] - 2000}]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+    break
+  }
+}
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer M3] ROUTED
+$encoder addPoint $x0 $y0
+$encoder addPoint [$core xMax] $y0
+$encoder end
+puts "wire on [$net getName] from $x0 $y0"
 write_db $build/broken_place.odb

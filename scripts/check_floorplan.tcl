@@ -1,6 +1,20 @@
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $build/1_synth_area.tcl
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/5_place.odb"}]
+
+# the final database when it is newer than the placed one
+if {[info exists ::env(CHECK_DB)]} {
+  set database $::env(CHECK_DB)
+} else {
+  set database ""
+  foreach candidate [list $::env(PROJECT_ROOT)/build/mfr/final.odb $build/5_place.odb] {
+    if {[file exists $candidate] && ($database eq "" || [file mtime $candidate] > [file mtime $database])} {
+      set database $candidate
+    }
+  }
+}
+if {$database eq "" || ![file exists $database]} {
+  error "floorplan check: no database to check"
+}
 read_db $database
 puts "checking $database"
 
@@ -53,7 +67,7 @@ foreach inst [$block getInsts] {
   set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $size}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $size}]
   }
 }
@@ -126,7 +140,37 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result shapes [expr {![llength $shapes]}] "[llength $shapes] M1-M7 shapes in the keep-out [lrange [lsort -unique $shapes] 0 4]"
+
+# signal wires, by the points and vias of each routed net
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set routed_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set point $last
+      } else {
+        set point [lrange [$decoder getPoint] 0 1]
+      }
+      if {![llength $point]} continue
+      lassign $point x y
+      lassign [expr {[llength $last] ? $last : $point}] x0 y0
+      if {max($x, $x0) > $keepout_x0 && min($x, $x0) < $keepout_x1 && max($y, $y0) > $keepout_y0 && min($y, $y0) < $keepout_y1} {
+        lappend shapes "[$net getName] wire"
+      }
+      set last $point
+    }
+  }
+}
+result shapes [expr {![llength $shapes]}] "[llength $shapes] M1-M7 shapes and wires in the keep-out, $routed_nets routed nets read [lrange [lsort -unique $shapes] 0 4]"
 
 # pins by edge
 set misplaced {}
