@@ -62,7 +62,7 @@ foreach port [get_ports {scan_en scan_in[*]}] {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
   $buffer setPlacementStatus PLACED
 }
-unset_case_analysis [get_ports scan_en]
+scan_timing
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -128,9 +128,14 @@ foreach name $macro_insts {
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+scan_timing
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 stage_report 6_cts_tree [clock_figures]
+
+# clock pins over 50 ps before routing
+repair_clock_slew 50
+estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 

@@ -5,28 +5,78 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 read_corner_parasitics $build/7_route.spef
+scan_timing
 stage_report 8_eco_start [clock_figures]
+
+# drivers of pins over the transition limit, one size up in their family
+# and Vt; repair_design reads no routed parasitics here (EST-0027), so it
+# cannot see these
+proc upsize_slew_drivers {limit {resize 1}} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  if {!$resize} {
+    return [llength $drivers]
+  }
+  set resized 0
+  foreach driver $drivers {
+    set master [$driver getMaster]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> family vt]} continue
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [regexp {x1p|xp} $name]} continue
+        if {[$other getWidth] > [$master getWidth] && ($best eq "" || [$other getWidth] < [$best getWidth])} {
+          set best $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      replace_cell [$driver getName] [$best getName]
+      puts "slew: [$driver getName] [$master getName] to [$best getName]"
+      incr resized
+    }
+  }
+  puts "slew: [llength $drivers] drivers over $limit ps, $resized resized"
+  return [llength $drivers]
+}
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
+set slews [sta::max_slew_violation_count]
+set clock_slews [repair_clock_slew 60 0]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over 60 ps" \
+  $setup $hold $slews $clock_slews]
 set changed 0
 set markers 0
 
 # repair round
-# only when the routed layout misses; cells that repair adds or moves get
-# their nets rerouted, and the rest of the wiring stays
-if {$setup < 0 || $hold < 0} {
+# only when the routed layout misses its margins; cells that repair adds or
+# moves get their nets rerouted, and the rest of the wiring stays
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $clock_slews} {
   remove_fillers
   foreach inst [$block getInsts] {
     set place($inst) [$inst getLocation]
     set master($inst) [$inst getMaster]
   }
   global_route -start_incremental
+  upsize_slew_drivers 195
+  repair_clock_slew 60
   set skewed [useful_skew]
-  repair_timing -setup -repair_tns 100 -setup_margin 0
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
   detailed_placement
 
   # nets of new, moved or resized cells
@@ -43,9 +93,20 @@ if {$setup < 0 || $hold < 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+
+  # the router can find a pin of an untouched neighbour without access
+  # (DRT-1231); it then routes every net again along the global route
+  if {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1} message]} {
+    puts "repair round: detailed route stopped ($message), every signal wire is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+  }
   set markers [drt::detailed_route_num_drvs]
-  filler_placement $filler_cells
+  filler_placement [concat $filler_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
   check_placement -verbose
 }
 global_connect

@@ -178,3 +178,64 @@ proc read_corner_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# shift paths in the flow
+# the functional constraints hold scan_en and scan_in by case analysis, so
+# the flow frees them and gives scan_in the shift mode's earliest arrival,
+# which lets hold repair see the first register of each chain; the late
+# edge is kept at the mean arrival, well inside the core period
+proc scan_timing {} {
+  unset_case_analysis [get_ports {scan_en scan_in*}]
+  set outside [at_mean_arrival core_clk]
+  set core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+  set_input_delay {*}$outside 0 $core_inputs
+  set outside [at_mean_arrival ring_clk]
+  set_input_delay {*}$outside 0 [get_ports {scan_in[14] scan_in[15]}]
+}
+
+# clock pin slew
+# the tree builder works to the design's 200 ps transition limit, while
+# clock pins must stay under 60 ps at the typical corner (about 68 ps at the
+# slow one); every driver of a clock pin over the limit at the slow corner
+# goes one size up; returns the number of drivers over the limit
+proc repair_clock_slew {limit {resize 1}} {
+  set larger {
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L
+    ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  }
+  set block [ord::get_db_block]
+  set drivers {}
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  set resized 0
+  if {!$resize} {
+    return [llength $drivers]
+  }
+  foreach driver $drivers {
+    set master [[$driver getMaster] getName]
+    if {[dict exists $larger $master]} {
+      replace_cell [$driver getName] [dict get $larger $master]
+      incr resized
+    } else {
+      puts "clock slew: [$driver getName] ($master) has no larger size"
+    }
+  }
+  puts [format "clock slew: %d drivers over %.0f ps (worst %.1f ps), %d resized" [llength $drivers] $limit $worst $resized]
+  return [llength $drivers]
+}

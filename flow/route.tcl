@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 load_stage $build/6_cts.odb
+scan_timing
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
@@ -15,6 +16,7 @@ stage_report 7_global [clock_figures]
 # repair with the global route's parasitics
 global_route -start_incremental
 repair_design
+repair_clock_slew 55
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set skewed [useful_skew]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
@@ -31,8 +33,12 @@ check_antennas
 # detailed route
 detailed_route -output_drc $build/7_route_drc.rpt -verbose 1
 set markers [drt::detailed_route_num_drvs]
+write_db $build/7_route_unfilled.odb
 
 # fill
+# the filler placer fills each gap with fillers of its neighbours' implant,
+# so every Vt in use needs its own (DPL-0050 otherwise)
+set filler_cells [concat $filler_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
 filler_placement $filler_cells
 check_placement -verbose
 global_connect

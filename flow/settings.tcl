@@ -72,5 +72,10 @@ set route_layers {M2 M7}
 set route_adjustment 0.25
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
+# repair round on the routed layout, whose extraction differs slightly from
+# the sign-off one
+set eco_setup_margin 5
+set eco_hold_margin 5
+
 # final views, where the sign-off configuration reads them
 set final_dir $::env(PROJECT_ROOT)/build/mfr
