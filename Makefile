@@ -273,3 +273,15 @@ check-reset-x-broken: $(BUILD)/1_synth.odb $(CELL_MODELS)
 checks: check-fanout check-stage-slack check-vt-mix check-latency check-reset-x check-scan-shift
 checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken check-latency-broken \
 	check-reset-x-broken check-scan-shift-broken
+
+# the whole design from the committed files to GDS, then the sign-off
+# command and the project's checks on the final layout with their broken
+# twins; every part runs, and the target fails if any of them fails
+.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff/mfr
+signoff: final
+	status=0; \
+	signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
+	exit $$status
+
