@@ -63,9 +63,12 @@ set changed 0
 set markers 0
 
 # repair round
-# only when the routed layout misses its margins; cells that repair adds or
-# moves get their nets rerouted, and the rest of the wiring stays
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $clock_slews} {
+# only when the routed layout misses setup or hold; cells that repair adds
+# or moves get their nets rerouted, and the rest of the wiring stays. A
+# round for five slew misses on one net and a 3.9 ps hold margin (route-2)
+# stopped twice in the router on a neighbour's pin without access
+# (DRT-1231), so slew alone does not start one
+if {$setup < 0 || $hold < 0} {
   remove_fillers
   foreach inst [$block getInsts] {
     set place($inst) [$inst getLocation]
@@ -77,7 +80,20 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $clock_s
   set skewed [useful_skew]
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+  # only new and resized cells move, so that no routed neighbour loses its
+  # pin access
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists place($inst)] && [$inst getMaster] eq $master($inst) && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # nets of new, moved or resized cells
   foreach inst [$block getInsts] {
@@ -95,15 +111,35 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slews || $clock_s
   global_route -end_incremental
 
   # the router can find a pin of an untouched neighbour without access
-  # (DRT-1231); it then routes every net again along the global route
-  if {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1} message]} {
-    puts "repair round: detailed route stopped ($message), every signal wire is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  # (DRT-1231); the nets of that cell lose their wires and it runs again.
+  # Rerouting every net from the global route instead left 59 spacing
+  # markers between the clock nets and the rails
+  for {set attempt 1} {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1} message]} {incr attempt} {
+    set log [open $build/8_eco.log]
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      lappend pins $pin
     }
-    detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1
+    close $log
+    set pins [lsort -unique $pins]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+      error "repair round: detailed route stopped ($message)"
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "repair round: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "repair round: $pin had no access point, its cell's nets are routed again"
+    }
+    global_route -end_incremental
   }
   set markers [drt::detailed_route_num_drvs]
   filler_placement [concat $filler_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
