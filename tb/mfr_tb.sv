@@ -372,7 +372,10 @@ module mfr_tb;
         bench_error("candidate beat changed or withdrawn before it was taken");
     end
     second_due = 0;
-    if (cand_valid === 1'b1 && cand_ready === 1'b1) begin
+    // the ports are defined only from the sixth edge of a core reset, and a
+    // gate-level start from random state can show a beat before then, so
+    // nothing is taken while the reset is held
+    if (core_low_edges == 0 && cand_valid === 1'b1 && cand_ready === 1'b1) begin
       if (latency_armed) begin
         latency_measured = core_cycle - 1 - last_beat_cycle;
         latency_armed = 0;
