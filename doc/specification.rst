@@ -635,7 +635,13 @@ which the four-phase solver elaborates. With 7,062 um2 of cells and 5,359
 um2 of macros, 54% utilization over the core less the keep-out gives a core
 of 168.048 x 140.400 um (die 172.368 x 144.720 um with 2.16 um margins),
 1.20:1, whose height is a multiple of 2.16 um so that rows and the M4 pin
-tracks meet at the north edge. The outline is fixed at RTL freeze.
+tracks meet at the north edge.
+
+The RTL is frozen at its state of commit c2d350b. Its synthesis gives the
+cells and area of the table above, so the outline at 54% utilization stands
+as given: core 168.048 x 140.400 um, die 172.368 x 144.720 um, and a die
+area of 24,945.1 um2. A later change to the RTL needs a reason from a
+report, a review finding or a failing test.
 
 A slow-corner cycle of 909 ps less clock-to-output (about 90 ps derated),
 setup (about 20 ps), 27 ps of uncertainty, skew and 5% derate leaves about

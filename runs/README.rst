@@ -23,14 +23,26 @@ place-6   cand_last reset,       placement  57,650    +12.2    0        -12.9   
 cts-1     place-5, scratch       clock tree 60,946    +8.7     0        +6.9       -         -     -
 groute-1  place-5, scratch       global     61,380    -26.1    -90.1    +3.5       0         -     -
                                  route
+route-1   place-6, first grid,   GDS        60,473    -0.9     -0.9     +1.9       0         0     8,334 (c)
+          all-Vt fillers (d)
+route-2   place-6, second grid,  GDS        60,592    +8.7     0        +3.9       0         0     8,351 (c)
+          shift paths timed
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
+(c) from the whole sign-off run on the layout (full-1, full-2), fillers left out.
+(d) built with a filler setting that was not committed at the time; the
+committed flow has it since route-2.
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
 (place-4), ``flow_checks.rst`` (place-5), ``reset_x.rst`` and
 ``project_checks.rst`` (place-6), and
-``clock_tree_and_global_route.rst`` (cts-1 and groute-1). The placed layout picture of place-6 is ``place.png``, made by
-``scripts/layout_picture.py`` from the placed DEF.
+``clock_tree_and_global_route.rst`` (cts-1 and groute-1),
+``first_signoff.rst`` (route-1 and full-1) and ``routed_signoff.rst``
+(route-2 and full-2). The placed layout picture of place-6 is
+``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
+and the routed one of route-2 is ``final.png``, made by
+``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
+figures of full-2, written by ``signoff run --record``.
