@@ -1,21 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/settings.tcl
 source $build/1_synth_area.tcl
 
-# the final database when it is newer than the placed one
-if {[info exists ::env(CHECK_DB)]} {
-  set database $::env(CHECK_DB)
-} else {
-  set database ""
-  foreach candidate [list $::env(PROJECT_ROOT)/build/mfr/final.odb $build/5_place.odb] {
-    if {[file exists $candidate] && ($database eq "" || [file mtime $candidate] > [file mtime $database])} {
-      set database $candidate
-    }
-  }
-}
-if {$database eq "" || ![file exists $database]} {
-  error "floorplan check: no database to check"
-}
-read_db $database
+source $::env(PROJECT_ROOT)/scripts/check_database.tcl
+set database [read_check_database "floorplan check"]
 puts "checking $database"
 
 set block [ord::get_db_block]
