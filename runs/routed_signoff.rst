@@ -55,9 +55,15 @@ Two attempts stopped so. In the first, detailed placement could move the
 neighbours; rerouting every signal net from the global route after the
 stop converged to 59 spacing markers between clock nets and the rails on
 M1 and M2, and did not end clean. In the second, only new and resized cells
-could move (0.7 um in all), and the router stopped the same way. The round
-now starts only on negative setup or hold, so route-2's database went to
-the GDS unchanged, and the slew miss is listed in signoff/pending.
+could move (0.7 um in all), and the router stopped the same way. A third
+attempt in a scratch copy, with the AO21 sized up in place and no hold
+buffer (nothing moved), stopped on the same pin with the same 59 markers
+before it. So the stop does not come from the edits: the router reads
+route-2's own clock wiring against the rails as 59 spacing markers when
+it runs again on the saved database, although the first detailed route
+ended with none and sign-off's DRC passes. The round now starts only on
+negative setup or hold, so route-2's database went to the GDS unchanged,
+and the slew miss is listed in signoff/pending.
 
 Gate-level simulation
 ---------------------
