@@ -94,9 +94,10 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply pin; the floorplan check (`make check-floorplan`) and
 its deliberate failure on a copy with a macro and a wire in the keep-out
 (`make check-floorplan-broken`); `signoff run --early` on the placed
-database; and the project's checks (`make checks`). It took 21 minutes on
-a clean checkout with an empty HOME (commit c2d350b), and its placement
-repeated run place-6's figures exactly.
+database; and the project's checks (`make checks`) on the placed
+database. It took 18 minutes on a clean checkout with an empty HOME
+(commit 4819250), and its placement repeated run place-6's figures
+exactly.
 
 ## Repository
 
