@@ -8,20 +8,22 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# outline from the synthesized area
+# frozen outline
 lassign [area_figures] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $target_utilization + $keepout_size ** 2}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $macro_grid_x) * $macro_grid_x}]
-set core_height [expr {round($core_width / $aspect_ratio / $macro_grid_y) * $macro_grid_y}]
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
-set die_width [expr {$x1 + $core_margin}]
-set die_height [expr {$y1 + $core_margin}]
+if {abs($x1 + $core_margin - $die_width) > 1e-6 || abs($y1 + $core_margin - $die_height) > 1e-6} {
+  error "floorplan: core and margins do not make the die"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height - $keepout_size ** 2)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
   $cell_area $macro_area $core_width $core_height $utilization]
+if {$utilization > $max_utilization} {
+  error [format "floorplan: the cells take %.1f%% of the frozen core, over %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $x0 $y0 $x1 $y1] -site asap7sc7p5t

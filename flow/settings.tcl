@@ -2,9 +2,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 
 # floorplan
-set target_utilization 0.54
-set aspect_ratio 1.2
+# outline frozen with the RTL; it was sized from the synthesized area at
+# 54% utilization and no longer follows the netlist
+set core_width 168.048
+set core_height 140.400
 set core_margin 2.16
+set die_width 172.368
+set die_height 144.720
+set aspect_ratio 1.2
+set max_utilization 0.70
 set keepout_size 24.0
 set pin_channel 14.0
 set macro_row_halo 0.0

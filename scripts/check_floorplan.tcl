@@ -40,7 +40,9 @@ set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$di
   [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
 set margin [expr {round($core_margin * $dbu)}]
 result outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [llength [lsort -unique $margins]] == 1 \
-    && [lindex $margins 0] == $margin}] \
+    && [lindex $margins 0] == $margin && [$core dx] == round($core_width * $dbu) \
+    && [$core dy] == round($core_height * $dbu) && [$die dx] == round($die_width * $dbu) \
+    && [$die dy] == round($die_height * $dbu)}] \
   [format "die %.3f x %.3f um, core %.3f x %.3f um, margins %s um" [um [$die dx]] [um [$die dy]] \
     [um [$core dx]] [um [$core dy]] [lmap value $margins {um $value}]]
 result ratio [expr {abs($die_ratio - $aspect_ratio) < 0.03 && abs($core_ratio - $aspect_ratio) < 0.03}] \
@@ -61,8 +63,8 @@ foreach inst [$block getInsts] {
 set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $keepout_size ** 2}]
 set floorplan_utilization [expr {($synth_area + $macro_area) / $free_area}]
 set placed_utilization [expr {($cell_area + $macro_area) / $free_area}]
-result utilization [expr {abs($floorplan_utilization - $target_utilization) < 0.01 && $placed_utilization < 0.80}] \
-  [format "floorplan %.3f (target %.2f), placed %.3f" $floorplan_utilization $target_utilization $placed_utilization]
+result utilization [expr {$floorplan_utilization <= $max_utilization && $placed_utilization < 0.80}] \
+  [format "floorplan %.3f (at most %.2f), placed %.3f" $floorplan_utilization $max_utilization $placed_utilization]
 
 # keep-out
 set keepout [list [expr {[$core xMax] - round($keepout_size * $dbu)}] [expr {[$core yMax] - round($keepout_size * $dbu)}] \

@@ -73,3 +73,11 @@ max = 4.0                      # one fit every four cycles with two sample lanes
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 34                       # partial-sum bank read to first output beat
+
+# outline at RTL freeze: core 168.048 x 140.400 um at 54% starting
+# utilization, die 172.368 x 144.720 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 24945.0
+max = 24945.1
