@@ -1,10 +1,9 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage $build/7_route.odb
+load_stage $build/7_route.odb {read_corner_parasitics $build/7_route.spef}
 set block [ord::get_db_block]
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-read_corner_parasitics $build/7_route.spef
 scan_timing
 stage_report 8_eco_start [clock_figures]
 

@@ -16,11 +16,15 @@ foreach {corner code} {slow SS fast FF} {
 }
 source $platform/liberty_suppressions.tcl
 
-proc load_stage {odb} {
+# once the tree is built, the SDC picks each port budget's reference
+# register at the mean clock arrival, so wire parasitics must be in place
+# before it is read; read first, it picked a register 15 ps early (route-2)
+proc load_stage {odb {parasitics {}}} {
   global platform
   read_db $odb
-  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
   source $platform/setRC.tcl
+  uplevel #0 $parasitics
+  read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDF*}
 }
 

@@ -1,6 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
-load_stage $build/6_cts.odb
+load_stage $build/6_cts.odb {estimate_parasitics -placement}
 scan_timing
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]

@@ -18,7 +18,6 @@ foreach net [$block getNets] {
 if {$routed} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $platform/setRC.tcl
 if {$routed} {
   define_process_corner -ext_model_index 0 X
@@ -33,6 +32,7 @@ if {$routed} {
   estimate_parasitics -placement
   set timing "placed, ideal clocks"
 }
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 # the bar is for the routed layout; a placed one is judged only on request
 set judge [expr {$routed || ([info exists ::env(STAGE_SLACK_JUDGE)] && $::env(STAGE_SLACK_JUDGE))}]
