@@ -274,6 +274,18 @@ checks: check-fanout check-stage-slack check-vt-mix check-latency check-reset-x 
 checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken check-latency-broken \
 	check-reset-x-broken check-scan-shift-broken
 
+# hand-off views from the final layout: abstract, netlists and parasitics in
+# one session, then each timing corner and mode in a session of its own
+.PHONY: views
+VIEWS := $(CURDIR)/build/views
+views: $(FINAL)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(FINAL)/final.gds $(VIEWS)/mfr.gds
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_SS.log flow/views_timing.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_FF.log flow/views_timing.tcl
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(VIEWS)/timing_shift.log flow/views_timing.tcl
+
 # the whole design from the committed files to GDS, then the sign-off
 # command and the project's checks on the final layout with their broken
 # twins; every part runs, and the target fails if any of them fails
@@ -283,5 +295,6 @@ signoff: final
 	status=0; \
 	signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 

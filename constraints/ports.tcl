@@ -10,7 +10,11 @@ proc port_budget {clock max inputs outputs} {
   }
 }
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the block's timing views are written without the driving cell, which the
+# model would otherwise count into every input arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
