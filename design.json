@@ -65,6 +65,7 @@
       "+test=random +seed=2",
       "+test=malformed",
       "+test=config",
+      "+test=commit_sweep",
       "+test=reset +seed=1",
       "+test=reset_min +seed=3",
       "+test=corners",

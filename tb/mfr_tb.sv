@@ -20,12 +20,33 @@ module mfr_tb;
 
   localparam int BIN_COUNT = 25;
 
+  localparam longint RING_PERIOD_PS = 10000;
+
+  // commit sweep: two sets that differ in every field but enable
+  localparam int SWEEP_WIDTH[2] = '{8, 7};
+  localparam int SWEEP_HEIGHT[2] = '{8, 6};
+  localparam int SWEEP_SIZE[2] = '{3, 2};
+  localparam int SWEEP_FIRST = -3;
+  localparam int SWEEP_PHASED_LAST = 26;
+  localparam int SWEEP_LAST = 60;
+  localparam int SWEEP_PHASES = 8;
+  localparam int SWEEP_TRIAL_TICKS = 19;
+
   typedef struct {
     int width;
     int height;
     int size;
     rec_beat_t beats[$];
   } planned_frame_t;
+
+  typedef struct {
+    int trial;
+    int offset;
+    bit first;
+    int old_set;
+    int new_set;
+    rec_beat_t beats[$];
+  } sweep_frame_t;
 
   logic core_clk;
   logic core_rst_n;
@@ -145,6 +166,19 @@ module mfr_tb;
   // corner plan
   planned_frame_t plan_queue[$];
   int planned_bins[BIN_COUNT];
+
+  // commit sweep
+  longint core_period_ps;
+  bit frames_deferred;
+  bit ring_stamps_on;
+  longint ring_stamps[$];
+  longint start_stamps[$];
+  logic [128:0] held_beats[$];
+  sweep_frame_t sweep_queue[$];
+  longint trial_commit_ps[$];
+  longint trial_clear_ps[$];
+  int sweep_judged;
+  int sweep_outcomes[4];
 
   // reporting
 
@@ -307,6 +341,41 @@ module mfr_tb;
     end
   endfunction
 
+  // The time goes through a real variable first, because $realtime came out
+  // in whole ns when multiplied directly.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'($rtoi(now_ns * 1000.0 + 0.5));
+  endfunction
+
+  // core edges from one time to a later edge, rounded up
+  function automatic longint edges_after(longint from_ps, longint to_ps);
+    longint span;
+    span = to_ps - from_ps;
+    if (span > 0)
+      return (span + core_period_ps - 1) / core_period_ps;
+    return span / core_period_ps;
+  endfunction
+
+  function automatic void hold_candidate_beat(logic [127:0] data, logic last);
+    held_beats.push_back({last, data});
+    cand_phase = (last === 1'b1) ? 1'b0 : 1'b1;
+  endfunction
+
+  function automatic void check_candidate(logic [128:0] first, logic [128:0] second, fit_t f);
+    mismatch_in_candidate = 0;
+    if (first[128])
+      bench_error($sformatf("cand_last on the first beat of row8 %0d col8 %0d", f.row8, f.col8));
+    if (!second[128])
+      bench_error($sformatf("cand_last missing on the second beat of row8 %0d col8 %0d", f.row8, f.col8));
+    compare_beat0(first[127:0], f);
+    compare_beat1(second[127:0], f);
+    mark_bins(f, bin_hits);
+    cand_count++;
+    cand_total++;
+  endfunction
+
   // core clock domain: record source, candidate sink and port checks
 
   always @(posedge core_clk) begin
@@ -338,7 +407,10 @@ module mfr_tb;
     if (rec_presented && rec_tready === 1'b1) begin
       if (core_checks && core_low_edges >= 6)
         bench_error("record beat taken during core reset");
-      fr.beat(rec_tdata, rec_tlast, rec_tuser);
+      if (!frames_deferred)
+        fr.beat(rec_tdata, rec_tlast, rec_tuser);
+      else if (rec_tuser)
+        start_stamps.push_back(now_ps());
       beats_taken++;
       if (rec_tuser)
         starts_taken++;
@@ -388,7 +460,10 @@ module mfr_tb;
       end
       if (!cand_phase && cand_last !== 1'b1)
         second_due = 1;
-      take_candidate_beat(cand_data, cand_last);
+      if (frames_deferred)
+        hold_candidate_beat(cand_data, cand_last);
+      else
+        take_candidate_beat(cand_data, cand_last);
     end else if (latency_armed && cand_valid === 1'b1) begin
       latency_measured = core_cycle - 1 - last_beat_cycle;
       latency_armed = 0;
@@ -443,6 +518,8 @@ module mfr_tb;
 
     // expected output of the word now at the input
     ring_prev_valid = (ring_in_valid === 1'b1) && (ring_rst_n === 1'b1);
+    if (ring_prev_valid && ring_stamps_on)
+      ring_stamps.push_back(now_ps());
     ring_prev_any = 0;
     ring_prev_expect = ring_in_data;
     if (ring_prev_valid) begin
@@ -1401,6 +1478,238 @@ module mfr_tb;
     end_checks("frames");
   endtask
 
+  // commit sweep
+
+  // queues both frames of a trial and lets the first start go at its offset
+  task automatic sweep_frames_at(int trial, int offset, longint commit_ps);
+    sweep_frame_t f;
+    while (rec_queue.size() > 0 || rec_presented)
+      @(posedge core_clk);
+    rec_pause = 1;
+    f.trial = trial;
+    f.offset = offset;
+    f.old_set = trial % 2;
+    f.new_set = (trial + 1) % 2;
+    for (int i = 0; i < 2; i++) begin
+      gen.set_style(STYLE_MIXED);
+      gen.make_frame(8, 8);
+      f.first = (i == 0);
+      f.beats = gen.beats;
+      sweep_queue.push_back(f);
+      send_beats();
+    end
+
+    // the beat is offered after the edge two before its own
+    do
+      @(posedge core_clk);
+    while (edges_after(commit_ps, now_ps()) < offset - 2);
+    #(core_high_ns / 2.0);
+    rec_pause = 0;
+  endtask
+
+  // one commit and its reads of STATUS
+  task automatic commit_trial(int trial, int offset, longint start_tick);
+    int next;
+    int polls;
+    longint commit_ps;
+    longint clear_ps;
+    logic [15:0] words[$];
+    logic [15:0] value;
+    next = trial % 2;
+    do
+      host.wait_ticks(1);
+    while (host.ticks < start_tick);
+
+    // the commit's data word is sampled three ring edges from now
+    commit_ps = now_ps() + 3 * RING_PERIOD_PS;
+    trial_commit_ps.push_back(commit_ps);
+    fork
+      sweep_frames_at(trial, offset, commit_ps);
+    join_none
+
+    // commit, the next set's shadow writes, then four reads of STATUS
+    words = '{ring_header(1, 0, 0, REG_CONTROL), 16'h0003,
+              ring_header(1, 0, 0, REG_FRAME_WIDTH), 16'(SWEEP_WIDTH[next]),
+              ring_header(1, 0, 0, REG_FRAME_HEIGHT), 16'(SWEEP_HEIGHT[next]),
+              ring_header(1, 0, 0, REG_CAND_SIZE), 16'(SWEEP_SIZE[next])};
+    for (int i = 0; i < 4; i++) begin
+      words.push_back(ring_header(0, 0, 0, REG_STATUS));
+      words.push_back(16'(host.random.next()));
+    end
+    host.rx.delete();
+    ring_stamps.delete();
+    foreach (words[i])
+      host.tx.push_back('{1'b1, words[i]});
+    host.shadow_enable = 1;
+    host.shadow_width = 16'(SWEEP_WIDTH[next]);
+    host.shadow_height = 16'(SWEEP_HEIGHT[next]);
+    host.shadow_size = 16'(SWEEP_SIZE[next]);
+    for (int i = 0; i < 40 && host.rx.size() < words.size(); i++)
+      host.wait_ticks(1);
+    if (host.rx.size() != words.size() || ring_stamps.size() != words.size()) begin
+      bench_error($sformatf("trial %0d: %0d of %0d ring words returned", trial, host.rx.size(), words.size()));
+      trial_clear_ps.push_back(-1);
+      host.rx.delete();
+      return;
+    end
+    if (ring_stamps[1] != commit_ps)
+      bench_error($sformatf("trial %0d: commit sampled at %0d ps, planned at %0d ps", trial, ring_stamps[1], commit_ps));
+
+    // writes come back served and unchanged
+    for (int i = 0; i < 8; i += 2) begin
+      if (host.rx[i] !== (words[i] | 16'h4000) || host.rx[i + 1] !== words[i + 1])
+        bench_error($sformatf("trial %0d: write 0x%04h 0x%04h returned 0x%04h 0x%04h",
+                              trial, words[i], words[i + 1], host.rx[i], host.rx[i + 1]));
+    end
+
+    // first read after the commit that shows commit pending clear
+    clear_ps = -1;
+    for (int i = 8; i < 16; i += 2) begin
+      value = host.rx[i + 1];
+      if (host.rx[i] !== ring_header(0, 1, 0, REG_STATUS) || value[15:4] !== 12'd0 || value[2] !== 1'b1)
+        bench_error($sformatf("trial %0d: STATUS read returned 0x%04h 0x%04h", trial, host.rx[i], value));
+      if (clear_ps < 0 && value[1] === 1'b0)
+        clear_ps = ring_stamps[i + 1];
+    end
+    host.rx.delete();
+    polls = 0;
+    while (clear_ps < 0 && polls < 30) begin
+      host.read(REG_STATUS, value);
+      polls++;
+      if (value[1] === 1'b0)
+        clear_ps = ring_stamps[$];
+    end
+    if (clear_ps < 0)
+      bench_error($sformatf("trial %0d: commit pending never cleared", trial));
+    trial_clear_ps.push_back(clear_ps);
+  endtask
+
+  // which set each frame took, against the rule for its start beat
+  task automatic judge_sweep(int frames);
+    sweep_frame_t f;
+    longint start_ps;
+    longint commit_ps;
+    longint clear_ps;
+    longint offset;
+    logic [128:0] first;
+    logic [128:0] second;
+    int required;
+    int taken;
+    int size;
+    int cycles;
+    int count;
+    for (int i = 0; i < frames; i++) begin
+      cycles = 0;
+      while ((sweep_queue.size() == 0 || start_stamps.size() == 0 || held_beats.size() < 2) && cycles < 20000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      if (sweep_queue.size() == 0 || start_stamps.size() == 0 || held_beats.size() < 2) begin
+        bench_error($sformatf("sweep frame %0d: start or first candidate missing", i));
+        return;
+      end
+      f = sweep_queue.pop_front();
+      start_ps = start_stamps.pop_front();
+      while (trial_clear_ps.size() <= f.trial)
+        @(posedge core_clk);
+      commit_ps = trial_commit_ps[f.trial];
+      clear_ps = trial_clear_ps[f.trial];
+      offset = edges_after(commit_ps, start_ps);
+      if (f.first && offset != f.offset)
+        bench_error($sformatf("trial %0d: frame start taken at offset %0d, planned at %0d", f.trial, offset, f.offset));
+
+      // The ring node captures the committed set one ring edge after the
+      // commit at the earliest, and raises the request a ring cycle later, so
+      // a beat up to the second core edge after that must take the old set.
+      required = -1;
+      if (start_ps < commit_ps + 2 * RING_PERIOD_PS + 2 * core_period_ps)
+        required = f.old_set;
+      else if (clear_ps >= 0 && start_ps > clear_ps)
+        required = f.new_set;
+
+      size = int'(held_beats[1][84:83]);
+      if (size == SWEEP_SIZE[f.new_set])
+        taken = f.new_set;
+      else if (size == SWEEP_SIZE[f.old_set])
+        taken = f.old_set;
+      else begin
+        bench_error($sformatf("trial %0d: frame started at offset %0d has size %0d, from neither set", f.trial, offset, size));
+        taken = (required >= 0) ? required : f.old_set;
+      end
+      if (required >= 0 && taken != required)
+        bench_error($sformatf("trial %0d: frame started %0d core cycles after the commit took the %0s set, the %0s one applies",
+                              f.trial, offset, (taken == f.new_set) ? "new" : "old",
+                              (required == f.new_set) ? "new" : "old"));
+      if (required >= 0)
+        sweep_outcomes[(required == f.new_set) ? 1 : 0]++;
+      else
+        sweep_outcomes[(taken == f.new_set) ? 3 : 2]++;
+
+      // reference candidates of the set taken
+      fr.stage(1, SWEEP_WIDTH[taken], SWEEP_HEIGHT[taken], SWEEP_SIZE[taken]);
+      foreach (f.beats[j])
+        fr.beat(f.beats[j].data, f.beats[j].last, f.beats[j].user);
+      count = fr.expected.size();
+      cycles = 0;
+      while (held_beats.size() < 2 * count && cycles < 20000) begin
+        @(posedge core_clk);
+        cycles++;
+      end
+      while (fr.expected.size() > 0 && held_beats.size() >= 2) begin
+        first = held_beats.pop_front();
+        second = held_beats.pop_front();
+        check_candidate(first, second, fr.expected.pop_front());
+      end
+      if (fr.expected.size() > 0) begin
+        bench_error($sformatf("trial %0d: %0d candidates missing", f.trial, fr.expected.size()));
+        fr.expected.delete();
+      end
+      sweep_judged++;
+    end
+  endtask
+
+  task automatic test_commit_sweep();
+    int trial;
+    int frames;
+    longint first_tick;
+    power_up();
+    ready_mode = READY_HIGH;
+    rec_gap_percent = 0;
+    host.gap_max = 0;
+    configure(1, SWEEP_WIDTH[0], SWEEP_HEIGHT[0], SWEEP_SIZE[0]);
+    host.write(REG_FRAME_WIDTH, 16'(SWEEP_WIDTH[1]));
+    host.write(REG_FRAME_HEIGHT, 16'(SWEEP_HEIGHT[1]));
+    host.write(REG_CAND_SIZE, 16'(SWEEP_SIZE[1]));
+    core_wait(100);
+
+    // Each offset up to SWEEP_PHASED_LAST is tried in SWEEP_PHASES trials of
+    // a prime number of ring cycles, so its commits fall in every ring cycle
+    // of a transfer loop of up to SWEEP_PHASES cycles.
+    frames = 2 * ((SWEEP_PHASED_LAST - SWEEP_FIRST + 1) * SWEEP_PHASES + SWEEP_LAST - SWEEP_PHASED_LAST);
+    frames_deferred = 1;
+    ring_stamps_on = 1;
+    sweep_judged = 0;
+    fork
+      judge_sweep(frames);
+    join_none
+    trial = 0;
+    first_tick = host.ticks + 2;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+      for (int phase = 0; phase < ((offset <= SWEEP_PHASED_LAST) ? SWEEP_PHASES : 1); phase++) begin
+        commit_trial(trial, offset, first_tick + longint'(trial) * SWEEP_TRIAL_TICKS);
+        trial++;
+      end
+    for (int i = 0; i < 4000 && sweep_judged < frames; i++)
+      @(posedge core_clk);
+    if (sweep_judged != frames)
+      bench_error($sformatf("%0d of %0d sweep frames judged", sweep_judged, frames));
+    frames_deferred = 0;
+    ring_stamps_on = 0;
+    $display("%0d trials, %0d frames: %0d had to take the old set and %0d the new one; of the others %0d took the old set and %0d the new one",
+             trial, frames, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2], sweep_outcomes[3]);
+    end_checks("commit_sweep");
+  endtask
+
   // main
 
   initial begin
@@ -1458,6 +1767,11 @@ module mfr_tb;
     ring_prev_any = 0;
     ring_in_header = 1;
     ring_read_served = 0;
+    frames_deferred = 0;
+    ring_stamps_on = 0;
+    sweep_judged = 0;
+    foreach (sweep_outcomes[i])
+      sweep_outcomes[i] = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1473,6 +1787,7 @@ module mfr_tb;
     fr = new();
     core_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
     core_low_ns = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - core_high_ns;
+    core_period_ps = longint'((core_high_ns + core_low_ns) * 1000.0);
     ring_phase_ns = 3.1 + real'(seed % 7) * 0.37;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_high_ns + core_low_ns);
 
@@ -1488,6 +1803,7 @@ module mfr_tb;
       "reset_min": watchdog_ns = 250000;
       "corners": watchdog_ns = 60000;
       "frames": watchdog_ns = 150000;
+      "commit_sweep": watchdog_ns = 220000;
       default: watchdog_ns = 10000;
     endcase
     fork
@@ -1513,6 +1829,7 @@ module mfr_tb;
       "reset_min": test_reset_min();
       "corners": test_corners();
       "frames": test_frames();
+      "commit_sweep": test_commit_sweep();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -66,10 +66,16 @@ Open (each in signoff/pending):
 - stage slack: five routed solver stages lie above 150 ps, and twelve stages cannot meet the bar with the logic they hold;
 - `make signoff` has run in parts (the stages, then the command and the checks), not end to end from a clean checkout.
 
-Surviving mutants of the last run (`signoff run --only mutants`), each with the reason no port shows it:
+The last run of `signoff run --only mutants` caught 29 of the 30 mutants
+drawn over all modules and 19 of the 20 in control logic. The two survivors,
+each with the reason no port shows it:
 - `u_gatherer.band_size[1]` stuck at 0 in the top-right decode-order rule: at S = 32 and 64 the rule gives the same answer for the smaller superblock grid, so the mutant changes no candidate;
-- `u_gatherer.fb_ren_q` stuck at 1: the field buffer is read in every cycle, and the extra reads are never used;
-- the ring node's capture condition stuck at 1: the core takes the held configuration set in every cycle instead of once a transfer; the set is stable then, so only the moment of capture changes.
+- `u_gatherer.fb_ren_q` stuck at 1: the field buffer is read in every cycle, and the extra reads are never used.
+
+The ring node's capture condition stuck at 1 survived earlier runs. The core
+then copies the ring node's held set in every cycle, so a new set reaches it
+about a ring cycle before its request does. Bench run `test=commit_sweep`
+places a frame start in each core cycle around a commit and catches it.
 
 The SDC sets no clock-path slew limit of its own. Clock pins are held to
 the design's 200 ps at every corner by the sign-off command's `electrical`
