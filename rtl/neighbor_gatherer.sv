@@ -355,7 +355,9 @@ module neighbor_gatherer
   logic        seq_active;
   logic [5:0]  seq_col;
   logic [3:0]  seq_span;
-  logic [2:0]  seq_step [0:1];
+  // kept packed, since synthesis merged the two words of an unpacked array into
+  // one wide word and named the flip-flops of bank 1 as upper bits of bank 0
+  logic [1:0][2:0] seq_step;
   logic [1:0]  seq_done;
   logic [1:0]  seq_read;
   logic        seq_finish;
@@ -368,8 +370,11 @@ module neighbor_gatherer
   field_word_t ab_wdata_q [0:1];
   logic [1:0]  ab_read_q;
   logic [1:0]  ab_ret_q;
-  logic [3:0]  ab_col_q [0:1];
-  logic [3:0]  ab_ret_col_q [0:1];
+  // only the step of a read is held, and the column is formed as {step, bank}
+  // where it is used. A register for the bank bit would start undefined in the
+  // RTL while synthesis ties it to a constant, and the two could not be paired.
+  logic [1:0][2:0] ab_step_q;
+  logic [1:0][2:0] ab_ret_step_q;
 
   assign tag_cols_left = {1'b0, tag.width} - {2'b0, tag.sb_col, 3'b000};
   assign seq_span_next = (tag_cols_left > 11'd9) ? 4'd9 : tag_cols_left[3:0];
@@ -425,10 +430,10 @@ module neighbor_gatherer
       end
       else if (seq_read[b]) begin
         ab_addr_q[b] <= {seq_col, 2'b00} + 8'(seq_step[b]);
-        ab_col_q[b] <= {seq_step[b], 1'b0} + 4'(b);
+        ab_step_q[b] <= seq_step[b];
       end
       if (ab_read_q[b]) begin
-        ab_ret_col_q[b] <= ab_col_q[b];
+        ab_ret_step_q[b] <= ab_step_q[b];
       end
     end
   end
@@ -440,7 +445,7 @@ module neighbor_gatherer
       end
     end
     // corner of the next superblock
-    if (ab_ret_q[1] && (ab_ret_col_q[1] == 4'd7)) begin
+    if (ab_ret_q[1] && ({ab_ret_step_q[1], 1'b1} == 4'd7)) begin
       corner <= ab_rdata[1][33:0];
     end
   end
@@ -478,7 +483,7 @@ module neighbor_gatherer
     end
     for (int b = 0; b < 2; b++) begin
       if (ab_ret_q[b]) begin
-        above_fill[ab_ret_col_q[b] + 4'd1] <= ab_rdata[b][33:0];
+        above_fill[{ab_ret_step_q[b], 1'(b)} + 4'd1] <= ab_rdata[b][33:0];
       end
     end
     // a band's first word lands before the next superblock's tag is taken

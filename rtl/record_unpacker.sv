@@ -67,10 +67,12 @@ module record_unpacker
   field_word_t  write_word_q;
 
   // tag queue
-  sb_tag_t      tag_entry [TAG_DEPTH];
+  sb_tag_t [TAG_DEPTH-1:0] tag_entry;
   logic [1:0]   tag_head;
+  logic [1:0]   tag_head_next;
   logic [1:0]   tag_tail;
   logic [1:0]   tag_count;
+  sb_tag_t      tag_q;
 
   logic         frame_q;
   logic         evt_frame_q;
@@ -367,18 +369,26 @@ module record_unpacker
     new_tag.size = frame_wide_q ? active_size : cfg_size;
   end
 
-  always_ff @(posedge clk) begin
+  // next head
+  always_comb begin
+    tag_head_next = tag_head;
     if (rst) begin
-      tag_head <= 2'd0;
+      tag_head_next = 2'd0;
+    end
+    else if (tag_pop) begin
+      tag_head_next = (tag_head == 2'(TAG_DEPTH - 1)) ? 2'd0 : tag_head + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_head <= tag_head_next;
+    if (rst) begin
       tag_tail <= 2'd0;
       tag_count <= 2'd0;
     end
     else begin
       if (do_tag) begin
         tag_tail <= (tag_tail == 2'(TAG_DEPTH - 1)) ? 2'd0 : tag_tail + 2'd1;
-      end
-      if (tag_pop) begin
-        tag_head <= (tag_head == 2'(TAG_DEPTH - 1)) ? 2'd0 : tag_head + 2'd1;
       end
       tag_count <= tag_count + {1'b0, do_tag} - {1'b0, tag_pop};
     end
@@ -391,8 +401,17 @@ module record_unpacker
     end
   end
 
+  // head entry
+  // the head entry has a register of its own, loaded with the entry that the
+  // next head will find after this cycle's write. The read select is then
+  // combinational, so no pointer register drives the 36-bit read mux and
+  // placement has no pointer to copy.
+  always_ff @(posedge clk) begin
+    tag_q <= (tag_room && (tag_tail == tag_head_next)) ? new_tag : tag_entry[tag_head_next];
+  end
+
   assign tag_valid = tag_count != 2'd0;
-  assign tag = tag_entry[tag_head];
+  assign tag = tag_q;
 
   // events
   always_ff @(posedge clk) begin

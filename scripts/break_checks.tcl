@@ -18,7 +18,7 @@ switch $kind {
     # the copies of the register with the most copies hand their loads back
     set copies {}
     foreach inst [$block getInsts] {
-      if {[regexp {^(.*)_clone[0-9]+$} [$inst getName] -> original]} {
+      if {[regexp {^(.*)\$clone[0-9]+$} [$inst getName] -> original]} {
         dict lappend copies $original $inst
       }
     }

@@ -149,7 +149,11 @@ proc clone_register {inst output size} {
     if {$group eq [lindex $groups 0]} {
       set driver_net $net
     } else {
-      set clone_name [unique_name ${name}_clone]
+      # a copy is named after its register with $clone and a number appended,
+      # the way Yosys appends its own suffixes, so the logic check traces it
+      # back to the RTL register. Copies named with _clone left the copied
+      # state registers (scan_cand, word_index) without a partner.
+      set clone_name [unique_name ${name}\$clone]
       set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
       dict for {pin input} $inputs {
         [$clone findITerm $pin] connect $input
