@@ -395,21 +395,29 @@ phase 0 of a free-running slot counter, so candidates never meet in a shared
 multiplier.
 
 A register of stage NN is named ``stageNN_<signal>`` and loads at the NNth
-edge after the bank read. The stages were set from the depth that synthesis
-at the slow corner gives (LVT, the flow's own settings), so that each holds
-about 420 to 690 ps of logic.
+edge after the bank read. The registers that load at the bank read edge
+itself are part of the read port: the copies of the bank select, which
+repeat ``ps_rbank``, and the valid bit of the read. The read-data hold is
+enabled straight from copies of the slot phase. The cuts between stages
+follow the placed timing at the slow corner, and a carry-save tree or a
+prefix adder is cut between two of its levels where a whole unit would leave
+one stage short and the next too long.
 
 ====== ===================================================================
 stage  work
 ====== ===================================================================
-00-01  bank-select copies; read data held for the slot; determinant operands
-02     determinant partial products; numerator operands, one term a phase
-03     determinant adder and leading-zero count; numerator partial products
-04     divisor table and its Booth digits, copied; numerator adder
-05     numerator times divFactor, with the rounding constant as an extra row
-06     final add, shift by divShift, clamp; identity when Det is zero
-07-09  translation; shear: divisor of P2, gamma, P3 P4
-10-11  result hold; shear: delta, reduction, validity
+01     read data held for the slot; determinant rows, five carry-save levels
+02     determinant tree, adder and leading-zero count; numerator operands
+       and rows, four carry-save levels, one term a phase
+03     divisor table; numerator tree and adder
+04     Booth digits of the divisor; numerator times divFactor, with the
+       rounding constant as an extra row; three levels of the final adder
+05     rest of the final adder, shift by divShift, clamp; identity when Det
+       is zero
+06-08  translation; shear: divisor of P2, gamma, its tree cut at three
+       rows, P3 P4
+09-10  result hold; shear: delta, its adder cut after the first level,
+       reduction, validity
 ====== ===================================================================
 
 The determinant has its own two multipliers, the four numerators share one
@@ -418,12 +426,12 @@ divFactor share one 40 x 15 multiplier, and the translation shares one small
 multiplier. The reciprocal, its shift count and the phase selects are
 registered beside their loads in copies of at most 24 loads each.
 
-The result leaves the shear unit 11 cycles after the bank read, and the
+The result leaves the shear unit 10 cycles after the bank read, and the
 packer puts the first beat on the port 3 cycles later. The latency from the
 bank read (the clock edge at which the bank samples its address) to the
 first output beat (the edge after which ``cand_valid`` is high with the
 candidate's first beat), with ``cand_ready`` high and the output buffer
-empty, is therefore fixed at 14 cycles, within the limit of 34. An assertion
+empty, is therefore fixed at 13 cycles, within the limit of 34. An assertion
 in the RTL checks it for every such candidate.
 
 The testbench sees only the ports, so it measures the delay from a
@@ -641,7 +649,22 @@ The RTL is frozen at its state of commit c2d350b. Its synthesis gives the
 cells and area of the table above, so the outline at 54% utilization stands
 as given: core 168.048 x 140.400 um, die 172.368 x 144.720 um, and a die
 area of 24,945.1 um2. A later change to the RTL needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. The outline is a fixed setting
+of the floorplan from then on, so later changes are placed in the same core.
+
+Two changes were made after the freeze, each for a report of the routed
+layout route-2:
+
+- The equivalence check of sign-off run full-2 left 466 of 8,071 registers
+  unproved. The gatherer now holds only the read step of each bank in packed
+  arrays, the unpacker's head tag has a register of its own, and placement
+  names its register copies so that they pair with their originals.
+- The stage-slack check of route-2 found five stages above 150 ps, with too
+  little logic in twelve stages to meet the bar. The solver was regrouped
+  into the ten stages of the table above, and the latency fell from 14 to 13
+  cycles. The registers loaded at the bank read edge hold copies of the read
+  port's bank select and valid bit, which no logic can precede, so they are
+  named as part of the read port and not as a stage.
 
 A slow-corner cycle of 909 ps less clock-to-output (about 90 ps derated),
 setup (about 20 ps), 27 ps of uncertainty, skew and 5% derate leaves about

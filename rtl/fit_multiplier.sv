@@ -5,7 +5,8 @@ module fit_multiplier #(
   parameter int COPIES = 1,
   parameter int M_COPIES = 1,
   parameter int EXTRA = 0,
-  parameter int P_WIDTH = 40
+  parameter int P_WIDTH = 40,
+  parameter int OUT_ROWS = 2
 ) (
   input  logic [TERMS-1:0][M_COPIES-1:0][X_WIDTH-1:0] multiplicand,
   input  logic [TERMS-1:0][COPIES-1:0][DIGITS-1:0] one,
@@ -13,7 +14,8 @@ module fit_multiplier #(
   input  logic [TERMS-1:0][COPIES-1:0][DIGITS-1:0] neg,
   input  logic [(EXTRA > 0 ? EXTRA : 1)-1:0][P_WIDTH-1:0] extra,
   output logic [P_WIDTH-1:0] sum,
-  output logic [P_WIDTH-1:0] carry
+  output logic [P_WIDTH-1:0] carry,
+  output logic [OUT_ROWS-1:0][P_WIDTH-1:0] tree_rows
 );
 
   localparam int ROWS = TERMS * DIGITS + 2 + EXTRA;
@@ -29,7 +31,7 @@ module fit_multiplier #(
   function automatic int level_count();
     int count = ROWS;
     int levels = 0;
-    while (count > 2) begin
+    while (count > OUT_ROWS) begin
       count = count - count / 3;
       levels++;
     end
@@ -103,7 +105,10 @@ module fit_multiplier #(
     assign partial[TERMS*DIGITS+2+row] = extra[row];
   end
 
-  // 3:2 carry-save levels; each level passes on the rows that fill no group
+  // 3:2 carry-save levels; each level passes on the rows that fill no group, so a tree
+  // cut at OUT_ROWS rows and finished by fit_compressor reduces exactly as a whole one.
+  // The levels stay in this module because synthesis keeps the hierarchy, and only here
+  // can it fold the constant rows.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(level);
     logic [P_WIDTH-1:0] rows [COUNT];
@@ -128,7 +133,73 @@ module fit_multiplier #(
     end
   end
 
-  assign sum = g_level[LEVELS].rows[0];
-  assign carry = g_level[LEVELS].rows[1];
+  for (genvar row = 0; row < OUT_ROWS; row++) begin : g_out
+    assign tree_rows[row] = g_level[LEVELS].rows[row];
+  end
+
+  assign sum = tree_rows[0];
+  assign carry = tree_rows[1];
+
+endmodule
+
+module fit_compressor #(
+  parameter int ROWS = 4,
+  parameter int OUT_ROWS = 2,
+  parameter int WIDTH = 40
+) (
+  input  logic [ROWS-1:0][WIDTH-1:0] rows_in,
+  output logic [OUT_ROWS-1:0][WIDTH-1:0] rows_out
+);
+
+  function automatic int rows_after(int levels);
+    int count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int count = ROWS;
+    int levels = 0;
+    while (count > OUT_ROWS) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // the same 3:2 levels as in fit_multiplier
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_after(level);
+    logic [WIDTH-1:0] rows [COUNT];
+    if (level == 0) begin : g_input
+      for (genvar row = 0; row < ROWS; row++) begin : g_row
+        assign rows[row] = rows_in[row];
+      end
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(level - 1);
+      localparam int GROUPS = PREVIOUS / 3;
+      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+        assign a = g_level[level-1].rows[3*group];
+        assign b = g_level[level-1].rows[3*group+1];
+        assign c = g_level[level-1].rows[3*group+2];
+        assign rows[2*group] = a ^ b ^ c;
+        assign rows[2*group+1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+      for (genvar row = 3 * GROUPS; row < PREVIOUS; row++) begin : g_pass
+        assign rows[row-GROUPS] = g_level[level-1].rows[row];
+      end
+    end
+  end
+
+  for (genvar row = 0; row < OUT_ROWS; row++) begin : g_out
+    assign rows_out[row] = g_level[LEVELS].rows[row];
+  end
 
 endmodule

@@ -29,7 +29,7 @@ module mfr
 
   // bank read edge to res_valid, as built in warp_solver, and the packer's three
   // cycles to cand_valid; the fixed_latency assertion fails when the two disagree
-  localparam int FIT_LATENCY = 11;
+  localparam int FIT_LATENCY = 10;
   localparam int CAND_LATENCY = FIT_LATENCY + 3;
 
   // core reset leaves, one for each unit

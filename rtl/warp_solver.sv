@@ -23,19 +23,18 @@ module warp_solver
 
   // register copies, so that no register drives more than 24 loads
   localparam int BANK_COPIES = 24;
-  localparam int WORD_ENABLE_COPIES = 24;
+  localparam int WORD_ENABLE_COPIES = 10;
   localparam int X_COPIES = 6;
   localparam int ODD_COPIES = 9;
-  localparam int DIGIT_COPIES = 3;
-  localparam int OPERAND_COPIES = 2;
   localparam int LZ_COPIES = 6;
-  localparam int DIVISOR_ENABLE_COPIES = 12;
+  localparam int DIVISOR_ENABLE_COPIES = 8;
   localparam int FACTOR_COPIES = 3;
   localparam int DECODE_COPIES = 3;
   localparam int SIGN_COPIES = 4;
   localparam int DIAGONAL_COPIES = 4;
   localparam int SHIFT_COPIES = 6;
   localparam int PARAM_ENABLE_COPIES = 12;
+  localparam int OPERAND_COPIES = 2;
   localparam int TRANSLATION_ENABLE_COPIES = 12;
   localparam int MID_COPIES = 2;
   localparam int ROW_COPIES = 2;
@@ -45,10 +44,17 @@ module warp_solver
   localparam int CTX_BITS = $bits(cand_ctx_t);
   localparam int WORD_BITS = CTX_BITS + 7 * SUM_W;
 
-  // slot phase, one-hot and free-running, in three copies for the load
-  logic [2:0][3:0] slot_phase;
+  // rows of the carry-save trees at the stage cuts
+  localparam int DET_ROWS = 4;
+  localparam int CROSS_ROWS = 5;
 
-  for (genvar copy = 0; copy < 3; copy++) begin : g_slot_phase
+  // slot phase, one-hot and free-running; three copies for the selects and enables,
+  // and one for each group of read-data hold registers
+  localparam int PHASE_COPIES = 3 + WORD_ENABLE_COPIES;
+
+  logic [PHASE_COPIES-1:0][3:0] slot_phase;
+
+  for (genvar copy = 0; copy < PHASE_COPIES; copy++) begin : g_slot_phase
     (* keep *) always_ff @(posedge clk) begin
       if (rst) begin
         slot_phase[copy] <= 4'b0001;
@@ -65,6 +71,7 @@ module warp_solver
   logic [5:0] address;
   logic read_last;
   logic read_bank_inverse;
+  logic read_valid;
   logic [7:0] credit;
   logic [8:0] credit_next;
   logic issue;
@@ -104,10 +111,12 @@ module warp_solver
       read_last <= 1'b0;
       read_bank <= 1'b0;
       read_index <= '0;
+      read_valid <= 1'b0;
       credit <= 8'd128;
       bank_release <= 2'b00;
     end else begin
       ps_ren <= issue;
+      read_valid <= ps_ren;
       if (issue) begin
         ps_rbank <= read_bank;
         ps_raddr <= address;
@@ -135,8 +144,17 @@ module warp_solver
     end
   end
 
+  // copies of the read bank for the read-data select; ps_rbank holds from the issue
+  // edge to the next issue, so each copy is right in the cycle after the bank read
+  (* keep *) logic [BANK_COPIES-1:0] read_bank_copy;
+
+  for (genvar copy = 0; copy < BANK_COPIES; copy++) begin : g_bank
+    (* keep *) always_ff @(posedge clk) begin
+      read_bank_copy[copy] <= (copy % 2 == 0) ? ps_rbank : ~read_bank_inverse;
+    end
+  end
+
   // candidates in flight
-  logic stage00_valid;
   logic stage01_valid;
   logic stage02_valid;
   logic stage03_valid;
@@ -147,11 +165,9 @@ module warp_solver
   logic stage08_valid;
   logic stage09_valid;
   logic stage10_valid;
-  logic stage11_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage00_valid <= 1'b0;
       stage01_valid <= 1'b0;
       stage02_valid <= 1'b0;
       stage03_valid <= 1'b0;
@@ -162,10 +178,8 @@ module warp_solver
       stage08_valid <= 1'b0;
       stage09_valid <= 1'b0;
       stage10_valid <= 1'b0;
-      stage11_valid <= 1'b0;
     end else begin
-      stage00_valid <= ps_ren;
-      stage01_valid <= stage00_valid;
+      stage01_valid <= read_valid;
       stage02_valid <= stage01_valid;
       stage03_valid <= stage02_valid;
       stage04_valid <= stage03_valid;
@@ -175,18 +189,16 @@ module warp_solver
       stage08_valid <= stage07_valid;
       stage09_valid <= stage08_valid;
       stage10_valid <= stage09_valid;
-      stage11_valid <= stage10_valid;
     end
   end
 
   logic busy;
 
-  assign busy = ps_ren | stage00_valid | stage01_valid | stage02_valid | stage03_valid | stage04_valid
-              | stage05_valid | stage06_valid | stage07_valid | stage08_valid | stage09_valid
-              | stage10_valid;
+  assign busy = ps_ren | read_valid | stage01_valid | stage02_valid | stage03_valid | stage04_valid
+              | stage05_valid | stage06_valid | stage07_valid | stage08_valid | stage09_valid;
 
-  assign idle = ~busy & ~stage11_valid;
-  assign res_valid = stage11_valid;
+  assign idle = ~busy & ~stage10_valid;
+  assign res_valid = stage10_valid;
 
   // the datapath clock runs from the bank read to the result edge, and in reset
   logic gclk;
@@ -203,24 +215,7 @@ module warp_solver
   // of a slot; their enables and the operand selects are copies of the slot phase,
   // loaded one edge ahead.
 
-  // stage 00: bank select and the read-data hold enable
-  (* keep *) logic [BANK_COPIES-1:0] stage00_bank;
-  (* keep *) logic [WORD_ENABLE_COPIES-1:0] stage00_enable_word;
-
-  for (genvar copy = 0; copy < BANK_COPIES; copy++) begin : g_bank
-    (* keep *) always_ff @(posedge gclk) begin
-      stage00_bank[copy] <= (copy % 2 == 0) ? ps_rbank : ~read_bank_inverse;
-    end
-  end
-
-  for (genvar copy = 0; copy < WORD_ENABLE_COPIES; copy++) begin : g_enable_word
-    localparam int RING = (copy < 16) ? 0 : 1;
-    (* keep *) always_ff @(posedge gclk) begin
-      stage00_enable_word[copy] <= slot_phase[RING][0];
-    end
-  end
-
-  // stage 01: read data, held for the four numerator phases
+  // stage 01: read data, held for the four numerator phases; determinant rows
   logic [255:0] bank_word [2];
   logic [255:0] read_word;
   psum_word_t word;
@@ -229,17 +224,18 @@ module warp_solver
   assign bank_word[1] = ps_rdata[1];
 
   for (genvar i = 0; i < 256; i++) begin : g_read_mux
-    assign read_word[i] = stage00_bank[i * BANK_COPIES / 256] ? bank_word[1][i] : bank_word[0][i];
+    assign read_word[i] = read_bank_copy[i * BANK_COPIES / 256] ? bank_word[1][i] : bank_word[0][i];
   end
 
   assign word = psum_word_t'(read_word);
 
+  // the hold enable is phase 1 of the slot, the cycle after the bank read
   logic [WORD_BITS-1:0] stage01_word;
   psum_word_t held;
 
   for (genvar i = 0; i < WORD_BITS; i++) begin : g_word
     always_ff @(posedge gclk) begin
-      if (stage00_enable_word[i * WORD_ENABLE_COPIES / WORD_BITS]) begin
+      if (slot_phase[3 + i * WORD_ENABLE_COPIES / WORD_BITS][1]) begin
         stage01_word[i] <= read_word[i];
       end
     end
@@ -247,7 +243,7 @@ module warp_solver
 
   assign held = psum_word_t'({{(256 - WORD_BITS){1'b0}}, stage01_word});
 
-  // determinant operands: A00 A11 - A01 A01
+  // determinant A00 A11 - A01 A01, cut after five carry-save levels
   logic [9:0] a11_one;
   logic [9:0] a11_two;
   logic [9:0] a11_neg;
@@ -274,27 +270,32 @@ module warp_solver
     .neg(a01_neg)
   );
 
-  logic [1:0][OPERAND_COPIES-1:0][19:0] stage01_det_multiplicand;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage01_det_one;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage01_det_two;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage01_det_neg;
+  logic [DET_ROWS-1:0][39:0] det_rows;
 
-  for (genvar copy = 0; copy < OPERAND_COPIES; copy++) begin : g_det_operands
-    (* keep *) always_ff @(posedge gclk) begin
-      stage01_det_multiplicand[0][copy] <= word.a00;
-      stage01_det_multiplicand[1][copy] <= word.a01;
-    end
-  end
+  fit_multiplier #(
+    .X_WIDTH(20),
+    .DIGITS(10),
+    .TERMS(2),
+    .COPIES(1),
+    .M_COPIES(1),
+    .EXTRA(0),
+    .P_WIDTH(40),
+    .OUT_ROWS(DET_ROWS)
+  ) u_det_product (
+    .multiplicand({word.a01, word.a00}),
+    .one({a01_one, a11_one}),
+    .two({a01_two, a11_two}),
+    .neg({a01_neg, a11_neg}),
+    .extra('0),
+    .sum(),
+    .carry(),
+    .tree_rows(det_rows)
+  );
 
-  for (genvar copy = 0; copy < DIGIT_COPIES; copy++) begin : g_det_digits
-    (* keep *) always_ff @(posedge gclk) begin
-      stage01_det_one[0][copy] <= a11_one;
-      stage01_det_two[0][copy] <= a11_two;
-      stage01_det_neg[0][copy] <= a11_neg;
-      stage01_det_one[1][copy] <= a01_one;
-      stage01_det_two[1][copy] <= a01_two;
-      stage01_det_neg[1][copy] <= a01_neg;
-    end
+  logic [DET_ROWS-1:0][39:0] stage01_det_rows;
+
+  always_ff @(posedge gclk) begin
+    stage01_det_rows <= det_rows;
   end
 
   // numerator operand selects for P2 to P5, in cycles 2 to 5 of the slot
@@ -313,34 +314,64 @@ module warp_solver
     end
   end
 
-  // stage 02: determinant products; numerator operands
-  logic [39:0] det_sum;
-  logic [39:0] det_carry;
+  // stage 02: determinant and its leading zeros; numerator rows, one term a phase
+  logic [1:0][39:0] det_pair;
+  logic [39:0] det;
+  logic [5:0] det_lz;
 
-  fit_multiplier #(
-    .X_WIDTH(20),
-    .DIGITS(10),
-    .TERMS(2),
-    .COPIES(DIGIT_COPIES),
-    .M_COPIES(OPERAND_COPIES),
-    .EXTRA(0),
-    .P_WIDTH(40)
-  ) u_det_product (
-    .multiplicand(stage01_det_multiplicand),
-    .one(stage01_det_one),
-    .two(stage01_det_two),
-    .neg(stage01_det_neg),
-    .extra('0),
-    .sum(det_sum),
-    .carry(det_carry)
+  fit_compressor #(
+    .ROWS(DET_ROWS),
+    .OUT_ROWS(2),
+    .WIDTH(40)
+  ) u_det_tree (
+    .rows_in(stage01_det_rows),
+    .rows_out(det_pair)
   );
 
-  logic [39:0] stage02_det_sum;
-  logic [39:0] stage02_det_carry;
+  fit_adder #(
+    .WIDTH(40)
+  ) u_det_adder (
+    .a(det_pair[0]),
+    .b(det_pair[1]),
+    .sum(det)
+  );
+
+  // A00 A11 < 2^38, so the leading one is at bit 37 or below; a one below bit 1 makes
+  // Det of 0 and 1 both count 37, as the divisor needs
+  logic [63:0] lz_bits;
+  logic [63:0] lz_found [7];
+  logic [5:0] lz_count [7][64];
+
+  assign lz_bits = {det[37:1], 1'b1, 26'b0};
+
+  for (genvar i = 0; i < 64; i++) begin : g_lz_bit
+    assign lz_found[0][i] = lz_bits[i];
+    assign lz_count[0][i] = '0;
+  end
+
+  for (genvar level = 1; level <= 6; level++) begin : g_lz_level
+    for (genvar group = 0; group < (64 >> level); group++) begin : g_group
+      assign lz_found[level][group] = lz_found[level-1][2*group+1] | lz_found[level-1][2*group];
+      assign lz_count[level][group] = lz_found[level-1][2*group+1] ? lz_count[level-1][2*group+1]
+                                    : (6'(1) << (level - 1)) | lz_count[level-1][2*group];
+    end
+  end
+
+  assign det_lz = lz_count[6][0];
+
+  logic [37:0] stage02_det;
+  logic [LZ_COPIES-1:0][5:0] stage02_det_lz;
+  logic stage02_det_zero;
 
   always_ff @(posedge gclk) begin
-    stage02_det_sum <= det_sum;
-    stage02_det_carry <= det_carry;
+    stage02_det <= det[37:0];
+    stage02_det_zero <= (det == '0);
+  end
+
+  for (genvar copy = 0; copy < LZ_COPIES; copy++) begin : g_lz
+    (* keep *) always_ff @(posedge gclk) begin
+      stage02_det_lz[copy] <= det_lz;
+    end
   end
 
   // P2 = A11 Bx0 - A01 Bx1, P3 = A00 Bx1 - A01 Bx0, P4 = A11 By0 - A01 By1, P5 = A00 By1 - A01 By0
@@ -384,101 +415,40 @@ module warp_solver
     .neg(b2_neg)
   );
 
-  logic [1:0][OPERAND_COPIES-1:0][19:0] stage02_cross_multiplicand;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage02_cross_one;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage02_cross_two;
-  logic [1:0][DIGIT_COPIES-1:0][9:0] stage02_cross_neg;
-
-  for (genvar copy = 0; copy < OPERAND_COPIES; copy++) begin : g_cross_operands
-    (* keep *) always_ff @(posedge gclk) begin
-      stage02_cross_multiplicand[0][copy] <= cross_a;
-      stage02_cross_multiplicand[1][copy] <= held.a01;
-    end
-  end
-
-  for (genvar copy = 0; copy < DIGIT_COPIES; copy++) begin : g_cross_digits
-    (* keep *) always_ff @(posedge gclk) begin
-      stage02_cross_one[0][copy] <= b1_one;
-      stage02_cross_two[0][copy] <= b1_two;
-      stage02_cross_neg[0][copy] <= b1_neg;
-      stage02_cross_one[1][copy] <= b2_one;
-      stage02_cross_two[1][copy] <= b2_two;
-      stage02_cross_neg[1][copy] <= b2_neg;
-    end
-  end
-
-  // stage 03: determinant and its leading zeros; numerator products
-  logic [39:0] det;
-  logic [5:0] det_lz;
-
-  fit_adder #(
-    .WIDTH(40)
-  ) u_det_adder (
-    .a(stage02_det_sum),
-    .b(stage02_det_carry),
-    .sum(det)
-  );
-
-  // A00 A11 < 2^38, so the leading one is at bit 37 or below
-  always_comb begin
-    det_lz = 6'd37;
-    for (int i = 0; i < 38; i++) begin
-      if (det[i]) begin
-        det_lz = 6'(37 - i);
-      end
-    end
-  end
-
-  logic [37:0] stage03_det;
-  logic [LZ_COPIES-1:0][5:0] stage03_det_lz;
-  logic stage03_det_zero;
-
-  always_ff @(posedge gclk) begin
-    stage03_det <= det[37:0];
-    stage03_det_zero <= (det == '0);
-  end
-
-  for (genvar copy = 0; copy < LZ_COPIES; copy++) begin : g_lz
-    (* keep *) always_ff @(posedge gclk) begin
-      stage03_det_lz[copy] <= det_lz;
-    end
-  end
-
-  logic [39:0] cross_sum;
-  logic [39:0] cross_carry;
+  logic [CROSS_ROWS-1:0][39:0] cross_rows;
 
   fit_multiplier #(
     .X_WIDTH(20),
     .DIGITS(10),
     .TERMS(2),
-    .COPIES(DIGIT_COPIES),
-    .M_COPIES(OPERAND_COPIES),
+    .COPIES(1),
+    .M_COPIES(1),
     .EXTRA(0),
-    .P_WIDTH(40)
+    .P_WIDTH(40),
+    .OUT_ROWS(CROSS_ROWS)
   ) u_cross_product (
-    .multiplicand(stage02_cross_multiplicand),
-    .one(stage02_cross_one),
-    .two(stage02_cross_two),
-    .neg(stage02_cross_neg),
+    .multiplicand({held.a01, cross_a}),
+    .one({b2_one, b1_one}),
+    .two({b2_two, b1_two}),
+    .neg({b2_neg, b1_neg}),
     .extra('0),
-    .sum(cross_sum),
-    .carry(cross_carry)
+    .sum(),
+    .carry(),
+    .tree_rows(cross_rows)
   );
 
-  logic [39:0] stage03_cross_sum;
-  logic [39:0] stage03_cross_carry;
+  logic [CROSS_ROWS-1:0][39:0] stage02_cross_rows;
 
   always_ff @(posedge gclk) begin
-    stage03_cross_sum <= cross_sum;
-    stage03_cross_carry <= cross_carry;
+    stage02_cross_rows <= cross_rows;
   end
 
-  // stage 04: resolve divisor; numerators
-  (* keep *) logic [DIVISOR_ENABLE_COPIES-1:0] stage03_enable_divisor;
+  // stage 03: divisor table; numerators
+  (* keep *) logic [DIVISOR_ENABLE_COPIES-1:0] stage02_enable_divisor;
 
   for (genvar copy = 0; copy < DIVISOR_ENABLE_COPIES; copy++) begin : g_enable_divisor
     (* keep *) always_ff @(posedge gclk) begin
-      stage03_enable_divisor[copy] <= slot_phase[0][3];
+      stage02_enable_divisor[copy] <= slot_phase[0][2];
     end
   end
 
@@ -486,20 +456,17 @@ module warp_solver
   logic [37:0] normalized [7];
   logic [8:0] divisor_index;
   logic [14:0] divisor;
-  logic [7:0] factor_one;
-  logic [7:0] factor_two;
-  logic [7:0] factor_neg;
   logic [5:0] shift;
 
-  assign normalized[0] = stage03_det;
+  assign normalized[0] = stage02_det;
 
   for (genvar level = 0; level < 6; level++) begin : g_normalize
     for (genvar i = 0; i < 38; i++) begin : g_bit
       localparam int COPY = i * (LZ_COPIES - 1) / 38;
       if (i >= (1 << level)) begin : g_shift
-        assign normalized[level+1][i] = stage03_det_lz[COPY][level] ? normalized[level][i-(1<<level)] : normalized[level][i];
+        assign normalized[level+1][i] = stage02_det_lz[COPY][level] ? normalized[level][i-(1<<level)] : normalized[level][i];
       end else begin : g_fill
-        assign normalized[level+1][i] = ~stage03_det_lz[COPY][level] & normalized[level][i];
+        assign normalized[level+1][i] = ~stage02_det_lz[COPY][level] & normalized[level][i];
       end
     end
   end
@@ -511,85 +478,92 @@ module warp_solver
     .value(divisor)
   );
 
-  fit_booth_encoder #(
-    .WIDTH(16)
-  ) u_factor_digits (
-    .multiplier({1'b0, divisor}),
-    .one(factor_one),
-    .two(factor_two),
-    .neg(factor_neg)
-  );
-
   // divShift = n - 2 with n = 37 - lz
-  assign shift = 6'd35 - stage03_det_lz[LZ_COPIES-1];
+  assign shift = 6'd35 - stage02_det_lz[LZ_COPIES-1];
 
-  logic [0:0][FACTOR_COPIES-1:0][7:0] stage04_factor_one;
-  logic [0:0][FACTOR_COPIES-1:0][7:0] stage04_factor_two;
-  logic [0:0][FACTOR_COPIES-1:0][7:0] stage04_factor_neg;
-  logic [DECODE_COPIES:0][5:0] stage04_shift;
-  logic stage04_ls_valid;
+  logic [FACTOR_COPIES-1:0][14:0] stage03_divisor;
+  logic [DECODE_COPIES:0][5:0] stage03_shift;
+  logic stage03_ls_valid;
 
-  for (genvar copy = 0; copy < FACTOR_COPIES; copy++) begin : g_factor
+  for (genvar copy = 0; copy < FACTOR_COPIES; copy++) begin : g_divisor
     (* keep *) always_ff @(posedge gclk) begin
-      if (stage03_enable_divisor[3 * copy]) begin
-        stage04_factor_one[0][copy] <= factor_one;
-      end
-      if (stage03_enable_divisor[3 * copy + 1]) begin
-        stage04_factor_two[0][copy] <= factor_two;
-      end
-      if (stage03_enable_divisor[3 * copy + 2]) begin
-        stage04_factor_neg[0][copy] <= factor_neg;
+      if (stage02_enable_divisor[copy]) begin
+        stage03_divisor[copy] <= divisor;
       end
     end
   end
 
   for (genvar copy = 0; copy <= DECODE_COPIES; copy++) begin : g_shift_hold
-    localparam int ENABLE = 3 * FACTOR_COPIES + copy * 3 / (DECODE_COPIES + 1);
     (* keep *) always_ff @(posedge gclk) begin
-      if (stage03_enable_divisor[ENABLE]) begin
-        stage04_shift[copy] <= shift;
+      if (stage02_enable_divisor[FACTOR_COPIES + copy]) begin
+        stage03_shift[copy] <= shift;
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (stage03_enable_divisor[DIVISOR_ENABLE_COPIES-1]) begin
-      stage04_ls_valid <= ~stage03_det_zero;
+    if (stage02_enable_divisor[DIVISOR_ENABLE_COPIES-1]) begin
+      stage03_ls_valid <= ~stage02_det_zero;
     end
   end
 
+  logic [1:0][39:0] cross_pair;
   logic [39:0] numerator;
+
+  fit_compressor #(
+    .ROWS(CROSS_ROWS),
+    .OUT_ROWS(2),
+    .WIDTH(40)
+  ) u_cross_tree (
+    .rows_in(stage02_cross_rows),
+    .rows_out(cross_pair)
+  );
 
   fit_adder #(
     .WIDTH(40)
   ) u_cross_adder (
-    .a(stage03_cross_sum),
-    .b(stage03_cross_carry),
+    .a(cross_pair[0]),
+    .b(cross_pair[1]),
     .sum(numerator)
   );
 
-  logic [0:0][39:0] stage04_numerator;
-  logic [SIGN_COPIES-1:0] stage04_numerator_negative;
+  logic [0:0][39:0] stage03_numerator;
+  logic [SIGN_COPIES-1:0] stage03_numerator_negative;
 
   (* keep *) always_ff @(posedge gclk) begin
-    stage04_numerator[0] <= numerator;
+    stage03_numerator[0] <= numerator;
   end
 
   for (genvar copy = 0; copy < SIGN_COPIES; copy++) begin : g_numerator_sign
     (* keep *) always_ff @(posedge gclk) begin
-      stage04_numerator_negative[copy] <= numerator[39];
+      stage03_numerator_negative[copy] <= numerator[39];
     end
   end
 
-  // stage 05: numerator times divFactor, plus one row with the Round2Signed constant
+  // stage 04: numerator times divFactor, plus one row with the Round2Signed constant
   // 2^(s-1) - [x < 0] and, for P2 and P5, -2^(s+16), so that the result is an offset
-  // from 2^16 like P3 and P4
-  (* keep *) logic [DIAGONAL_COPIES-1:0] stage04_select_diagonal;
+  // from 2^16 like P3 and P4; the final adder's first three prefix levels
+  (* keep *) logic [DIAGONAL_COPIES-1:0] stage03_select_diagonal;
 
   for (genvar copy = 0; copy < DIAGONAL_COPIES; copy++) begin : g_select_diagonal
     (* keep *) always_ff @(posedge gclk) begin
-      stage04_select_diagonal[copy] <= slot_phase[2][3] | slot_phase[2][0];
+      stage03_select_diagonal[copy] <= slot_phase[2][2] | slot_phase[2][3];
     end
+  end
+
+  logic [0:0][FACTOR_COPIES-1:0][7:0] factor_one;
+  logic [0:0][FACTOR_COPIES-1:0][7:0] factor_two;
+  logic [0:0][FACTOR_COPIES-1:0][7:0] factor_neg;
+
+  for (genvar copy = 0; copy < FACTOR_COPIES; copy++) begin : g_factor_digits
+    fit_booth_encoder #(
+      .WIDTH(16)
+    ) u_factor_digits (
+      .multiplier({1'b0, stage03_divisor[copy]}),
+      .one(factor_one[0][copy]),
+      .two(factor_two[0][copy]),
+      .neg(factor_neg[0][copy])
+    );
   end
 
   logic [0:0][54:0] param_extra;
@@ -600,13 +574,13 @@ module warp_solver
     param_extra = '0;
     for (int i = 0; i < 55; i++) begin
       logic [5:0] s;
-      s = stage04_shift[i * DECODE_COPIES / 55];
+      s = stage03_shift[i * DECODE_COPIES / 55];
       if (7'(i) + 7'd1 == 7'(s)) begin
-        param_extra[0][i] = ~stage04_numerator_negative[i * SIGN_COPIES / 55];
+        param_extra[0][i] = ~stage03_numerator_negative[i * SIGN_COPIES / 55];
       end else if (7'(i) + 7'd1 < 7'(s)) begin
-        param_extra[0][i] = stage04_numerator_negative[i * SIGN_COPIES / 55];
+        param_extra[0][i] = stage03_numerator_negative[i * SIGN_COPIES / 55];
       end else if (7'(i) >= 7'(s) + 7'd16) begin
-        param_extra[0][i] = stage04_select_diagonal[i * DIAGONAL_COPIES / 55];
+        param_extra[0][i] = stage03_select_diagonal[i * DIAGONAL_COPIES / 55];
       end
     end
   end
@@ -619,71 +593,94 @@ module warp_solver
     .EXTRA(1),
     .P_WIDTH(55)
   ) u_param_product (
-    .multiplicand(stage04_numerator),
-    .one(stage04_factor_one),
-    .two(stage04_factor_two),
-    .neg(stage04_factor_neg),
+    .multiplicand(stage03_numerator),
+    .one(factor_one),
+    .two(factor_two),
+    .neg(factor_neg),
     .extra(param_extra),
     .sum(param_sum),
-    .carry(param_carry)
+    .carry(param_carry),
+    .tree_rows()
   );
 
-  logic [54:0] stage05_param_sum;
-  logic [54:0] stage05_param_carry;
+  logic [54:0] param_generate;
+  logic [54:0] param_propagate;
+
+  fit_prefix #(
+    .WIDTH(55),
+    .FIRST(0),
+    .LAST(3)
+  ) u_param_prefix_first (
+    .generate_in(param_sum & param_carry),
+    .propagate_in(param_sum ^ param_carry),
+    .generate_out(param_generate),
+    .propagate_out(param_propagate)
+  );
+
+  logic [54:0] stage04_param_half;
+  logic [54:0] stage04_param_generate;
+  logic [54:0] stage04_param_propagate;
 
   always_ff @(posedge gclk) begin
-    stage05_param_sum <= param_sum;
-    stage05_param_carry <= param_carry;
+    stage04_param_half <= param_sum ^ param_carry;
+    stage04_param_generate <= param_generate;
+    stage04_param_propagate <= param_propagate;
   end
 
-  (* keep *) logic [PARAM_ENABLE_COPIES-1:0] stage04_enable_param;
+  (* keep *) logic [PARAM_ENABLE_COPIES-1:0] stage03_enable_param;
 
   for (genvar copy = 0; copy < PARAM_ENABLE_COPIES; copy++) begin : g_enable_param
     (* keep *) always_ff @(posedge gclk) begin
-      stage04_enable_param[copy] <= slot_phase[1][0];
+      stage03_enable_param[copy] <= slot_phase[1][3];
     end
   end
 
-  logic [SHIFT_COPIES-1:0][5:0] stage05_shift;
-  logic stage05_ls_valid;
-  cand_ctx_t stage05_ctx;
+  logic [SHIFT_COPIES-1:0][5:0] stage04_shift;
+  logic stage04_ls_valid;
+  cand_ctx_t stage04_ctx;
 
   for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : g_shift
     (* keep *) always_ff @(posedge gclk) begin
-      if (stage04_enable_param[copy * 3 / SHIFT_COPIES]) begin
-        stage05_shift[copy] <= stage04_shift[DECODE_COPIES];
+      if (stage03_enable_param[copy * 3 / SHIFT_COPIES]) begin
+        stage04_shift[copy] <= stage03_shift[DECODE_COPIES];
       end
     end
   end
 
-  for (genvar i = 0; i < CTX_BITS; i++) begin : g_context_05
+  for (genvar i = 0; i < CTX_BITS; i++) begin : g_context_04
     always_ff @(posedge gclk) begin
-      if (stage04_enable_param[4 + i * (PARAM_ENABLE_COPIES - 4) / CTX_BITS]) begin
-        stage05_ctx[i] <= held.ctx[i];
+      if (stage03_enable_param[4 + i * (PARAM_ENABLE_COPIES - 4) / CTX_BITS]) begin
+        stage04_ctx[i] <= held.ctx[i];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (stage04_enable_param[3]) begin
-      stage05_ls_valid <= stage04_ls_valid;
+    if (stage03_enable_param[3]) begin
+      stage04_ls_valid <= stage03_ls_valid;
     end
   end
 
-  // stage 06: product, shift by divShift and clamp to -8191 .. 8191; zero, the identity,
+  // stage 05: product, shift by divShift and clamp to -8191 .. 8191; zero, the identity,
   // when Det = 0
+  logic [54:0] product_generate;
   logic [54:0] product;
   logic [54:0] shifted [7];
   logic in_range;
   logic signed [13:0] term;
 
-  fit_adder #(
-    .WIDTH(55)
-  ) u_param_adder (
-    .a(stage05_param_sum),
-    .b(stage05_param_carry),
-    .sum(product)
+  fit_prefix #(
+    .WIDTH(55),
+    .FIRST(3),
+    .LAST(6)
+  ) u_param_prefix_rest (
+    .generate_in(stage04_param_generate),
+    .propagate_in(stage04_param_propagate),
+    .generate_out(product_generate),
+    .propagate_out()
   );
+
+  assign product = stage04_param_half ^ {product_generate[53:0], 1'b0};
 
   assign shifted[0] = product;
 
@@ -691,9 +688,9 @@ module warp_solver
     for (genvar i = 0; i < 55; i++) begin : g_bit
       localparam int COPY = i * SHIFT_COPIES / 55;
       if (i + (1 << level) < 55) begin : g_shift
-        assign shifted[level+1][i] = stage05_shift[COPY][level] ? shifted[level][i+(1<<level)] : shifted[level][i];
+        assign shifted[level+1][i] = stage04_shift[COPY][level] ? shifted[level][i+(1<<level)] : shifted[level][i];
       end else begin : g_sign
-        assign shifted[level+1][i] = stage05_shift[COPY][level] ? shifted[level][54] : shifted[level][i];
+        assign shifted[level+1][i] = stage04_shift[COPY][level] ? shifted[level][54] : shifted[level][i];
       end
     end
   end
@@ -708,53 +705,53 @@ module warp_solver
     end else begin
       term = shifted[6][13:0];
     end
-    if (!stage05_ls_valid) begin
+    if (!stage04_ls_valid) begin
       term = '0;
     end
   end
 
   // copies for the translation, the result holds and the shear unit
-  logic signed [13:0] stage06_param;
-  logic [OPERAND_COPIES-1:0][13:0] stage06_translation_param;
-  logic [2:0][13:0] stage06_shear_param;
-  logic [1:0] stage06_shear_negative;
+  logic signed [13:0] stage05_param;
+  logic [OPERAND_COPIES-1:0][13:0] stage05_translation_param;
+  logic [2:0][13:0] stage05_shear_param;
+  logic [1:0] stage05_shear_negative;
 
   (* keep *) always_ff @(posedge gclk) begin
-    stage06_param <= term;
+    stage05_param <= term;
   end
 
   for (genvar copy = 0; copy < OPERAND_COPIES; copy++) begin : g_translation_param
     (* keep *) always_ff @(posedge gclk) begin
-      stage06_translation_param[copy] <= term;
+      stage05_translation_param[copy] <= term;
     end
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_shear_param
     (* keep *) always_ff @(posedge gclk) begin
-      stage06_shear_param[copy] <= term;
+      stage05_shear_param[copy] <= term;
     end
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_shear_negative
     (* keep *) always_ff @(posedge gclk) begin
-      stage06_shear_negative[copy] <= term[13];
+      stage05_shear_negative[copy] <= term[13];
     end
   end
 
-  // stage 07: translation operands, midX = 8 col8 + S/2 - 1 and midY = 8 row8 + S/2 - 1
-  (* keep *) logic [TRANSLATION_ENABLE_COPIES-1:0] stage06_enable_translation;
-  (* keep *) logic [ROW_COPIES-1:0] stage07_select_row;
+  // stage 06: translation operands, midX = 8 col8 + S/2 - 1 and midY = 8 row8 + S/2 - 1
+  (* keep *) logic [TRANSLATION_ENABLE_COPIES-1:0] stage05_enable_translation;
+  (* keep *) logic [ROW_COPIES-1:0] stage06_select_row;
 
   for (genvar copy = 0; copy < TRANSLATION_ENABLE_COPIES; copy++) begin : g_enable_translation
     (* keep *) always_ff @(posedge gclk) begin
-      stage06_enable_translation[copy] <= slot_phase[0][2];
+      stage05_enable_translation[copy] <= slot_phase[0][1];
     end
   end
 
-  // vx in cycle 8 of the slot takes mv_col, vy in cycle 10 mv_row
+  // vx in cycle 7 of the slot takes mv_col, vy in cycle 9 mv_row
   for (genvar copy = 0; copy < ROW_COPIES; copy++) begin : g_select_row
     (* keep *) always_ff @(posedge gclk) begin
-      stage07_select_row[copy] <= slot_phase[0][1];
+      stage06_select_row[copy] <= slot_phase[0][0];
     end
   end
 
@@ -768,9 +765,9 @@ module warp_solver
   logic [7:0] mid_y_two;
   logic [7:0] mid_y_neg;
 
-  assign half_size = (13'd4 << stage05_ctx.size) - 13'd1;
-  assign mid_x = {4'b0000, stage05_ctx.col8, 3'b000} + 16'(half_size);
-  assign mid_y = {3'b000, stage05_ctx.row8, 3'b000} + 16'(half_size);
+  assign half_size = (13'd4 << stage04_ctx.size) - 13'd1;
+  assign mid_x = {4'b0000, stage04_ctx.col8, 3'b000} + 16'(half_size);
+  assign mid_y = {3'b000, stage04_ctx.row8, 3'b000} + 16'(half_size);
 
   fit_booth_encoder #(
     .WIDTH(16),
@@ -792,62 +789,63 @@ module warp_solver
     .neg(mid_y_neg)
   );
 
-  logic signed [13:0] stage07_line;
-  logic [OPERAND_COPIES-1:0][13:0] stage07_translation_line;
-  logic [1:0][MID_COPIES-1:0][7:0] stage07_mid_one;
-  logic [1:0][MID_COPIES-1:0][7:0] stage07_mid_two;
-  logic [1:0][MID_COPIES-1:0][7:0] stage07_mid_neg;
-  logic signed [14:0] stage07_mv_col;
-  logic signed [14:0] stage07_mv_row;
+  logic signed [13:0] stage06_line;
+  logic [OPERAND_COPIES-1:0][13:0] stage06_translation_line;
+  logic [1:0][MID_COPIES-1:0][7:0] stage06_mid_one;
+  logic [1:0][MID_COPIES-1:0][7:0] stage06_mid_two;
+  logic [1:0][MID_COPIES-1:0][7:0] stage06_mid_neg;
+  logic signed [14:0] stage06_mv_col;
+  logic signed [14:0] stage06_mv_row;
 
   (* keep *) always_ff @(posedge gclk) begin
-    stage07_line <= stage06_param;
+    stage06_line <= stage05_param;
   end
 
   for (genvar copy = 0; copy < OPERAND_COPIES; copy++) begin : g_translation_line
     (* keep *) always_ff @(posedge gclk) begin
-      stage07_translation_line[copy] <= stage06_param;
+      stage06_translation_line[copy] <= stage05_param;
     end
   end
 
   for (genvar copy = 0; copy < MID_COPIES; copy++) begin : g_mid
     (* keep *) always_ff @(posedge gclk) begin
-      if (stage06_enable_translation[4 * copy]) begin
-        stage07_mid_one[0][copy] <= mid_x_one;
-        stage07_mid_two[0][copy][3:0] <= mid_x_two[3:0];
+      if (stage05_enable_translation[4 * copy]) begin
+        stage06_mid_one[0][copy] <= mid_x_one;
+        stage06_mid_two[0][copy][3:0] <= mid_x_two[3:0];
       end
-      if (stage06_enable_translation[4 * copy + 1]) begin
-        stage07_mid_two[0][copy][7:4] <= mid_x_two[7:4];
-        stage07_mid_neg[0][copy] <= mid_x_neg;
+      if (stage05_enable_translation[4 * copy + 1]) begin
+        stage06_mid_two[0][copy][7:4] <= mid_x_two[7:4];
+        stage06_mid_neg[0][copy] <= mid_x_neg;
       end
-      if (stage06_enable_translation[4 * copy + 2]) begin
-        stage07_mid_one[1][copy] <= mid_y_one;
-        stage07_mid_two[1][copy][3:0] <= mid_y_two[3:0];
+      if (stage05_enable_translation[4 * copy + 2]) begin
+        stage06_mid_one[1][copy] <= mid_y_one;
+        stage06_mid_two[1][copy][3:0] <= mid_y_two[3:0];
       end
-      if (stage06_enable_translation[4 * copy + 3]) begin
-        stage07_mid_two[1][copy][7:4] <= mid_y_two[7:4];
-        stage07_mid_neg[1][copy] <= mid_y_neg;
+      if (stage05_enable_translation[4 * copy + 3]) begin
+        stage06_mid_two[1][copy][7:4] <= mid_y_two[7:4];
+        stage06_mid_neg[1][copy] <= mid_y_neg;
       end
     end
   end
 
   for (genvar i = 0; i < 15; i++) begin : g_mv
     always_ff @(posedge gclk) begin
-      if (stage06_enable_translation[4 * MID_COPIES + i * (TRANSLATION_ENABLE_COPIES - 4 * MID_COPIES) / 15]) begin
-        stage07_mv_col[i] <= stage05_ctx.mv_col[i];
-        stage07_mv_row[i] <= stage05_ctx.mv_row[i];
+      if (stage05_enable_translation[4 * MID_COPIES + i * (TRANSLATION_ENABLE_COPIES - 4 * MID_COPIES) / 15]) begin
+        stage06_mv_col[i] <= stage04_ctx.mv_col[i];
+        stage06_mv_row[i] <= stage04_ctx.mv_row[i];
       end
     end
   end
 
-  // stage 08: vx = mv_col 2^13 - midX (P2 - 2^16) - midY P3, then vy from P4 and P5
+  // stage 07: vx = mv_col 2^13 - midX (P2 - 2^16) - midY P3, then vy from P4 and P5
   logic [0:0][29:0] translation_extra;
   logic [29:0] translation_sum;
   logic [29:0] translation_carry;
+  logic [29:0] translation;
   logic [14:0] mv;
 
   for (genvar i = 0; i < 15; i++) begin : g_mv_select
-    assign mv[i] = stage07_select_row[i * ROW_COPIES / 15] ? stage07_mv_row[i] : stage07_mv_col[i];
+    assign mv[i] = stage06_select_row[i * ROW_COPIES / 15] ? stage06_mv_row[i] : stage06_mv_col[i];
   end
 
   assign translation_extra[0] = {{2{mv[14]}}, mv, 13'b0};
@@ -861,114 +859,112 @@ module warp_solver
     .EXTRA(1),
     .P_WIDTH(30)
   ) u_translation_product (
-    .multiplicand({stage06_translation_param, stage07_translation_line}),
-    .one(stage07_mid_one),
-    .two(stage07_mid_two),
-    .neg(stage07_mid_neg),
+    .multiplicand({stage05_translation_param, stage06_translation_line}),
+    .one(stage06_mid_one),
+    .two(stage06_mid_two),
+    .neg(stage06_mid_neg),
     .extra(translation_extra),
     .sum(translation_sum),
-    .carry(translation_carry)
+    .carry(translation_carry),
+    .tree_rows()
   );
-
-  logic [29:0] stage08_translation_sum;
-  logic [29:0] stage08_translation_carry;
-  logic signed [13:0] stage08_line;
-
-  always_ff @(posedge gclk) begin
-    stage08_translation_sum <= translation_sum;
-    stage08_translation_carry <= translation_carry;
-    stage08_line <= stage07_line;
-  end
-
-  // stage 09: translation and its clamp to 24 bits
-  logic [29:0] translation;
-  logic signed [23:0] translation_clamped;
 
   fit_adder #(
     .WIDTH(30)
   ) u_translation_adder (
-    .a(stage08_translation_sum),
-    .b(stage08_translation_carry),
+    .a(translation_sum),
+    .b(translation_carry),
     .sum(translation)
   );
 
+  logic [29:0] stage07_translation;
+  logic signed [13:0] stage07_line;
+
+  always_ff @(posedge gclk) begin
+    stage07_translation <= translation;
+    stage07_line <= stage06_line;
+  end
+
+  // stage 08: clamp of the translation to 24 bits
+  logic signed [23:0] translation_clamped;
+
   always_comb begin
-    if ((translation[29:23] == '0) || (translation[29:23] == '1)) begin
-      translation_clamped = translation[23:0];
+    if ((stage07_translation[29:23] == '0) || (stage07_translation[29:23] == '1)) begin
+      translation_clamped = stage07_translation[23:0];
     end else begin
-      translation_clamped = translation[29] ? 24'sh800000 : 24'sh7fffff;
+      translation_clamped = stage07_translation[29] ? 24'sh800000 : 24'sh7fffff;
     end
   end
 
-  (* keep *) logic [CONTEXT_ENABLE_COPIES-1:0] stage08_enable_context;
+  (* keep *) logic [CONTEXT_ENABLE_COPIES-1:0] stage07_enable_context;
 
   for (genvar copy = 0; copy < CONTEXT_ENABLE_COPIES; copy++) begin : g_enable_context
     (* keep *) always_ff @(posedge gclk) begin
-      stage08_enable_context[copy] <= slot_phase[2][0];
+      stage07_enable_context[copy] <= slot_phase[2][3];
     end
   end
 
-  logic signed [23:0] stage09_translation;
-  logic signed [13:0] stage09_line;
-  cand_ctx_t stage09_ctx;
-  logic stage09_ls_valid;
+  logic signed [23:0] stage08_translation;
+  logic signed [13:0] stage08_line;
+  cand_ctx_t stage08_ctx;
+  logic stage08_ls_valid;
 
   always_ff @(posedge gclk) begin
-    stage09_translation <= translation_clamped;
-    stage09_line <= stage08_line;
+    stage08_translation <= translation_clamped;
+    stage08_line <= stage07_line;
   end
 
-  for (genvar i = 0; i < CTX_BITS; i++) begin : g_context_09
+  for (genvar i = 0; i < CTX_BITS; i++) begin : g_context_08
     always_ff @(posedge gclk) begin
-      if (stage08_enable_context[i * CONTEXT_ENABLE_COPIES / CTX_BITS]) begin
-        stage09_ctx[i] <= stage05_ctx[i];
+      if (stage07_enable_context[i * CONTEXT_ENABLE_COPIES / CTX_BITS]) begin
+        stage08_ctx[i] <= stage04_ctx[i];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (stage08_enable_context[CONTEXT_ENABLE_COPIES-1]) begin
-      stage09_ls_valid <= stage05_ls_valid;
+    if (stage07_enable_context[CONTEXT_ENABLE_COPIES-1]) begin
+      stage08_ls_valid <= stage04_ls_valid;
     end
   end
 
-  // stage 10: P0 and the four affine terms, held for the result
-  (* keep *) logic [RESULT_ENABLE_COPIES-1:0] stage09_enable_result;
+  // stage 09: P0 and the four affine terms, held for the result
+  (* keep *) logic [RESULT_ENABLE_COPIES-1:0] stage08_enable_result;
 
   for (genvar copy = 0; copy < RESULT_ENABLE_COPIES; copy++) begin : g_enable_result
     (* keep *) always_ff @(posedge gclk) begin
-      stage09_enable_result[copy] <= slot_phase[0][1];
+      stage08_enable_result[copy] <= slot_phase[0][0];
     end
   end
 
-  logic signed [23:0] stage10_p0;
-  logic signed [13:0] stage10_p2;
-  logic signed [13:0] stage10_p3;
-  logic signed [13:0] stage10_p4;
-  logic signed [13:0] stage10_p5;
+  logic signed [23:0] stage09_p0;
+  logic signed [13:0] stage09_p2;
+  logic signed [13:0] stage09_p3;
+  logic signed [13:0] stage09_p4;
+  logic signed [13:0] stage09_p5;
 
   for (genvar i = 0; i < 24; i++) begin : g_p0
     always_ff @(posedge gclk) begin
-      if (stage09_enable_result[i * 3 / 24]) begin
-        stage10_p0[i] <= stage09_translation[i];
+      if (stage08_enable_result[i * 3 / 24]) begin
+        stage09_p0[i] <= stage08_translation[i];
       end
     end
   end
 
   for (genvar i = 0; i < 14; i++) begin : g_terms
     always_ff @(posedge gclk) begin
-      if (stage09_enable_result[3 + i * 3 / 14]) begin
-        stage10_p2[i] <= stage09_line[i];
-        stage10_p3[i] <= stage08_line[i];
+      if (stage08_enable_result[3 + i * 3 / 14]) begin
+        stage09_p2[i] <= stage08_line[i];
+        stage09_p3[i] <= stage07_line[i];
       end
-      if (stage09_enable_result[6 + i * 3 / 14]) begin
-        stage10_p4[i] <= stage07_line[i];
-        stage10_p5[i] <= stage06_param[i];
+      if (stage08_enable_result[6 + i * 3 / 14]) begin
+        stage09_p4[i] <= stage06_line[i];
+        stage09_p5[i] <= stage05_param[i];
       end
     end
   end
 
-  // shear parameters, stages 07 to 11
+  // shear parameters, stages 06 to 10
   logic signed [15:0] shear_alpha;
   logic signed [15:0] shear_beta;
   logic signed [15:0] shear_gamma;
@@ -979,9 +975,9 @@ module warp_solver
   shear_unit u_shear (
     .clk(gclk),
     .slot_phase(slot_phase[2]),
-    .param(stage06_shear_param),
-    .param_negative(stage06_shear_negative),
-    .warp_candidate((stage09_ctx.code >= 4'd4) & stage09_ls_valid),
+    .param(stage05_shear_param),
+    .param_negative(stage05_shear_negative),
+    .warp_candidate((stage08_ctx.code >= 4'd4) & stage08_ls_valid),
     .alpha(shear_alpha),
     .beta(shear_beta),
     .gamma(shear_gamma),
@@ -990,23 +986,23 @@ module warp_solver
     .warp_valid(warp_valid)
   );
 
-  // result, in the cycle after stage 11: each field comes straight from the register
+  // result, in the cycle after stage 10: each field comes straight from the register
   // that holds it, and P1 is the translation of that cycle
   always_comb begin
-    res.ctx = stage09_ctx;
+    res.ctx = stage08_ctx;
     res.warp_valid = warp_valid;
     res.shear_valid = shear_valid;
-    res.ls_valid = stage09_ls_valid;
+    res.ls_valid = stage08_ls_valid;
     res.delta = shear_delta;
     res.gamma = shear_gamma;
     res.beta = shear_beta;
     res.alpha = shear_alpha;
-    res.p5 = {~stage10_p5[13], {2{stage10_p5[13]}}, stage10_p5};
-    res.p4 = stage10_p4;
-    res.p3 = stage10_p3;
-    res.p2 = {~stage10_p2[13], {2{stage10_p2[13]}}, stage10_p2};
-    res.p1 = stage09_translation;
-    res.p0 = stage10_p0;
+    res.p5 = {~stage09_p5[13], {2{stage09_p5[13]}}, stage09_p5};
+    res.p4 = stage09_p4;
+    res.p3 = stage09_p3;
+    res.p2 = {~stage09_p2[13], {2{stage09_p2[13]}}, stage09_p2};
+    res.p1 = stage08_translation;
+    res.p0 = stage09_p0;
   end
 
 endmodule

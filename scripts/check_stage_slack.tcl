@@ -94,11 +94,16 @@ proc feeds_packer {net} {
 }
 
 set unstaged {}
+set read_port {}
 set module_stages {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match u_solver/* $name] || [regexp {(^|/)stage[0-9][0-9]_} $name]} continue
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_solver/read_} $name]} {
+    lappend read_port [get_cells $name]
+    continue
+  }
   set module [parent_module $inst]
   if {![dict exists $module_stages $module]} {
     dict set module_stages $module [output_stages $module]
@@ -147,6 +152,14 @@ if {[llength $unstaged]} {
   set names [lsort -unique [lmap cell $unstaged {regsub {\[.*$|\$.*$} [get_full_name $cell] {}}]]
   puts [format "note  no stage  %4d registers  %+7.1f ps at %s (named after the solver output %s, not judged)" \
     [llength $unstaged] [get_property $path slack] [get_full_name [get_property $path endpoint]] [join $names {, }]]
+}
+
+# the read port's registers load at the bank read edge, before any solver
+# logic, so they are shown and not judged
+if {[llength $read_port]} {
+  set path [lindex [find_timing_paths -to $read_port -path_delay max -scenes slow -group_path_count 1] 0]
+  puts [format "note  read port %4d registers  %+7.1f ps at %s (loaded at the bank read, not judged)" \
+    [llength $read_port] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
 if {$failures} {

@@ -6,7 +6,7 @@ module fit_tb;
   import fit_ref_pkg::*;
 
   // bank read edge to the edge that sets res_valid
-  localparam int FIT_LATENCY = 11;
+  localparam int FIT_LATENCY = 10;
 
   // +test=random, rate or credit, and +seed=N
   string test_name;
