@@ -4,8 +4,9 @@ Charadrius-MFR design review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
-added rows C1 to C3. The last column names the test or run that covers the
-row; a row whose test does not exist yet says so.
+added rows C1 to C3. Rows L1 to L6 are findings of the layout runs that
+changed the design or its flow. The last column names the test or run that
+covers the row; a row whose test does not exist yet says so.
 
 Findings
 --------
@@ -39,8 +40,8 @@ Findings
      - A clock gate is open while its domain's reset is active, and the
        minimum reset length counts the gate.
      - bench runs ``test=reset`` and ``test=reset_min``; the four-state
-       reset simulation ``make check-reset-x``; open: gate-level runs from
-       random and all-ones starts (sign-off gatesim, not run yet)
+       reset simulation ``make check-reset-x``; sign-off ``gatesim`` from
+       random and all-ones starts on route-2's netlist (22 of 22 items)
    * - R3
      - A first budget of 17 to 19 solver stages left 9 to 11 of them far
        above 150 ps of slack: the divisor is one stage of logic, not three,
@@ -110,8 +111,8 @@ Findings
      - ceil(loads/24) copies for each placed group, made by the placement
        flow from the placed load counts; the solver's own copies are kept
        from merging in synthesis.
-     - ``make check-fanout`` on the placed database; open: on the routed
-       database
+     - ``make check-fanout`` on the placed database and on route-2's
+       routed database (at most 24 loads)
    * - R11
      - The above-row table read column 8C-1 after the previous superblock
        had overwritten it with the new row.
@@ -144,7 +145,8 @@ Findings
      - Width, height, size and enable cross as one set after a commit
        write, the core swaps the whole set at ``rec_tuser``, status shows a
        pending commit, and the disabled-only rule is gone.
-     - bench run ``test=config``
+     - bench runs ``test=config`` and ``test=commit_sweep`` (a frame start
+       in every core cycle around a commit)
    * - C3
      - After a core reset alone nothing reloaded the core's copy of the
        configuration, because only a change started a transfer.
@@ -152,3 +154,45 @@ Findings
      - The ring node resends the committed set without end, and
        ``rec_tready`` stays low until the core holds a set.
      - bench run ``test=reset`` (core reset alone, no reprogramming)
+   * - L1
+     - After the RTL freeze the floorplan still sized the core from the
+       synthesized area at 54% utilization, so any later RTL change moved
+       the outline that the specification fixes at freeze.
+     - moderate
+     - Core and die are fixed settings of the floorplan (core 168.048 x
+       140.400 um, die 172.368 x 144.720 um); the floorplan stops when the
+       cells take more than 70% of the free core, and the floorplan check
+       holds the outline to those figures.
+     - ``make check-floorplan`` in CI on the placed database; the floorplan
+       database before and after the change was byte-identical
+   * - L2
+     - Sign-off run full-2 left 466 of 8,071 registers unproved against the
+       RTL. Synthesis merged the gatherer's two-word step arrays into one
+       word and tied a bank bit to 1, the unpacker's tag read became a
+       memory read port with unnamed address registers, and sign-off could
+       not pair placement's ``_clone`` copies with their originals.
+     - serious
+     - Packed step arrays holding only the read step; a register of its own
+       for the head tag; copies named ``<register>$clone<N>``.
+     - sign-off ``rtl`` and ``equiv`` on the synthesized netlist and on a
+       placed database (7 of 7 items each); open: the routed database
+   * - L3
+     - Route-2's twelve solver stages lay between +25.1 and +558.5 ps at SS,
+       and together held too little logic for twelve stages inside the 0 to
+       150 ps bar (route-2's stage-slack report).
+     - serious
+     - Ten stages, with carry-save trees and adders cut between levels;
+       latency 13 cycles. The registers loaded at the bank read edge are
+       named as the read port, since no logic can come before them.
+     - ``make check-stage-slack`` on the placed database (+12.5 to +135.6
+       ps); open: the routed database
+   * - L4
+     - The flow read setup +24.2 ps on the record input path of route-2 and
+       sign-off +8.7 ps. The flow read its SDC before the wire parasitics,
+       so the port budgets' reference register was chosen at the unloaded
+       tree (270.8 ps at SS instead of 286.2 ps).
+     - moderate
+     - The route and repair stages and the stage-slack check load the
+       parasitics before the SDC.
+     - route-2 timed with the flow's own extraction and the SDC read last:
+       +8.72 ps, equal to sign-off's figure
