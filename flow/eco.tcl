@@ -7,74 +7,40 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 scan_timing
 stage_report 8_eco_start [clock_figures]
 
-# drivers of pins over the transition limit, one size up in their family
-# and Vt; repair_design reads no routed parasitics here (EST-0027), so it
-# cannot see these
-proc upsize_slew_drivers {limit {resize 1}} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [net_driver [$iterm getNet]]
-    if {$driver ne "" && [lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
-    }
-  }
-  if {!$resize} {
-    return [llength $drivers]
-  }
-  set resized 0
-  foreach driver $drivers {
-    set master [$driver getMaster]
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> family vt]} continue
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        set name [$other getName]
-        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [regexp {x1p|xp} $name]} continue
-        if {[$other getWidth] > [$master getWidth] && ($best eq "" || [$other getWidth] < [$best getWidth])} {
-          set best $other
-        }
-      }
-    }
-    if {$best ne ""} {
-      replace_cell [$driver getName] [$best getName]
-      puts "slew: [$driver getName] [$master getName] to [$best getName]"
-      incr resized
-    }
-  }
-  puts "slew: [llength $drivers] drivers over $limit ps, $resized resized"
-  return [llength $drivers]
-}
-
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
+# the counts below need the checks' own set-up, which the report does first
+# (max_fanout_violation_count crashes without it)
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+set fanouts [sta::max_fanout_violation_count]
 set clock_slews [repair_clock_slew 60 0]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over 60 ps" \
-  $setup $hold $slews $clock_slews]
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout violations, %d clock drivers over 60 ps" \
+  $setup $hold $slews $capacitances $fanouts $clock_slews]
 set changed 0
 set markers 0
 
 # repair round
-# only when the routed layout misses setup or hold; cells that repair adds
-# or moves get their nets rerouted, and the rest of the wiring stays. A
-# round for five slew misses on one net and a 3.9 ps hold margin (route-2)
-# stopped twice in the router on a neighbour's pin without access
-# (DRT-1231), so slew alone does not start one
-if {$setup < 0 || $hold < 0} {
+# on any miss of setup, hold, slew, capacitance or fanout; cells that repair
+# adds or moves get their nets rerouted, and the rest of the wiring stays
+if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts} {
   remove_fillers
   foreach inst [$block getInsts] {
     set place($inst) [$inst getLocation]
     set master($inst) [$inst getMaster]
   }
   global_route -start_incremental
-  upsize_slew_drivers 195
+  for {set pass 1} {$pass <= 3 && [upsize_slew_drivers 195]} {incr pass} {}
+
+  # repair_design reads no routed parasitics (EST-0027), and its estimate
+  # lies above the extraction, so it runs only for misses that sizing cannot
+  # mend
+  if {$capacitances || $fanouts} {
+    repair_design
+  }
   repair_clock_slew 60
   set skewed [useful_skew]
   repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
@@ -109,17 +75,30 @@ if {$setup < 0 || $hold < 0} {
   }
   global_route -end_incremental
 
-  # the router can find a pin of an untouched neighbour without access
-  # (DRT-1231); the nets of that cell lose their wires and it runs again.
-  # Rerouting every net from the global route instead left 59 spacing
-  # markers between the clock nets and the rails
+  # the router reads saved wiring back without its taper, so the pin vias of
+  # the tree's root nets would count at their rule's double spacing, which
+  # gave 59 markers on M1 and M2 on route-2 (most of them 27 nm from a rail)
+  # and then DRT-1231. Nets that keep their wiring leave the rule for the
+  # route and get it back after, while rerouted nets keep it, so a rerouted
+  # neighbour can pass a kept clock wire at the default spacing
+  set ruled {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # the router can still find a pin of an untouched neighbour without access
+  # (DRT-1231); the nets of that cell lose their wires and it runs again
   for {set attempt 1} {[catch {detailed_route -output_drc $build/8_eco_drc.rpt -verbose 1} message]} {incr attempt} {
-    set log [open $build/8_eco.log]
+    # the error itself names the pin; the log is not flushed while the
+    # session runs
     set pins {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
       lappend pins $pin
     }
-    close $log
     set pins [lsort -unique $pins]
     if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
       error "repair round: detailed route stopped ($message)"
@@ -141,6 +120,9 @@ if {$setup < 0 || $hold < 0} {
     global_route -end_incremental
   }
   set markers [drt::detailed_route_num_drvs]
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
   filler_placement [concat $filler_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
   check_placement -verbose
 }

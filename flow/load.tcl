@@ -168,6 +168,51 @@ proc useful_skew {} {
   return $skewed
 }
 
+# drivers of pins over the limit, one size up in their family and Vt;
+# returns the number of drivers over the limit. repair_design can leave such
+# a net as it was (the AO21 on the input of the s1_lane[60] copies) and reads
+# no routed parasitics (EST-0027). Clock pins and clock gates are left to the
+# tree and to repair_clock_slew
+proc upsize_slew_drivers {limit {resize 1}} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  if {!$resize} {
+    return [llength $drivers]
+  }
+  set resized 0
+  foreach driver $drivers {
+    set master [$driver getMaster]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> family vt]} continue
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [regexp {x1p|xp} $name]} continue
+        if {[$other getWidth] > [$master getWidth] && ($best eq "" || [$other getWidth] < [$best getWidth])} {
+          set best $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      replace_cell [$driver getName] [$best getName]
+      puts "slew: [$driver getName] [$master getName] to [$best getName]"
+      incr resized
+    }
+  }
+  puts "slew: [llength $drivers] drivers over $limit ps, $resized resized"
+  return [llength $drivers]
+}
+
 # parasitics from the routed layout, read for each corner
 proc routed_parasitics {spef} {
   global platform

@@ -14,6 +14,7 @@ source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
+upsize_slew_drivers $transition_limit
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 detailed_placement

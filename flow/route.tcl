@@ -14,17 +14,22 @@ estimate_parasitics -global_routing
 stage_report 7_global [clock_figures]
 
 # repair with the global route's parasitics
+# drivers that repair_design leaves over the target are sized up, once after
+# it and again after the timing repairs, which can undo its buffers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+upsize_slew_drivers $slew_target
 repair_clock_slew 55
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 set skewed [useful_skew]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+upsize_slew_drivers $slew_target
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_congestion_repair.rpt
 estimate_parasitics -global_routing
 stage_report 7_global_repair [concat [clock_figures] [list useful_skew_registers $skewed]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ASAP7 has no antenna rules, so this must find nothing
 repair_antennas

@@ -78,6 +78,15 @@ set route_layers {M2 M7}
 set route_adjustment 0.25
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
+# electrical margins of the repair after global routing, in percent of the
+# limits; on route-2 the sign-off extraction was up to 11.7% above the global
+# route's slew on pins over 180 ps, and up to 13.7% above its load on 99% of
+# the drivers over 10 fF
+set transition_limit 200
+set slew_margin 12
+set cap_margin 15
+set slew_target [expr {$transition_limit * (1 - $slew_margin / 100.0)}]
+
 # repair round on the routed layout, whose extraction differs slightly from
 # the sign-off one
 set eco_setup_margin 5
