@@ -1,0 +1,408 @@
+Charadrius-MFR integration
+==========================
+
+Charadrius-MFR is delivered as one flat hard macro, ``mfr``, with seven SRAM
+macros inside it and 60,592 placed cells on route-2. The VP9 decoder feeds it
+records on the west edge, and it hands warp candidates to the AV1 encode core
+on the east edge. The configuration ring, both clocks, both resets and scan
+use the south edge. Function, ports and registers are specified in the
+Charadrius-MFR specification and the Charadrius-MFR interface.
+
+The block is not signed off. Every measured figure in this document comes
+from run route-2, the last routed layout, or from run full-2, the whole
+sign-off run on that layout (Second routed layout and whole sign-off run).
+The release run's figures will replace them. What is still open or not yet
+measured is listed at the end.
+
+Outline and pins
+----------------
+
+The die is 172.368 x 144.720 um, and coordinates below are in um from its
+south-west corner with the block in R0. The core is inset 2.16 um on every
+side. Signal pins are on the west, east and south edges, and none are on the
+north edge. The pin shapes of the abstract agree exactly with the routed
+database of route-2 (334 signal pins, VDD and VSS).
+
+====== ===== ================================= ====================== ====== ===============
+edge   layer ports                             span (um)              pitch  pin (um)
+                                                                      (um)
+====== ===== ================================= ====================== ====== ===============
+west   M4    rec_tvalid, rec_tready,           y 68.988 to 75.804     0.096  0.084 x 0.024
+             rec_tdata, rec_tlast, rec_tuser   (72 pins in use),
+                                               y 92.892 to 98.556
+                                               (60 pins of vector 1)
+east   M4    cand_valid, cand_ready,           y 63.612 to 76.092     0.096  0.084 x 0.024
+             cand_data, cand_last
+south  M5    ring_*, scan_*, core_clk,         x 12.540 to 137.100    1.78   0.024 x 0.2
+             ring_clk, core_rst_n, ring_rst_n
+====== ===== ================================= ====================== ====== ===============
+
+The pin placer sets the order of the west and east pins at the floorplan
+stage, not in bit order, and a later layout can move them. They stay within
+y 37.76 to 98.56 on the west edge (between the field buffer and the above-row banks) and within
+y 37.76 to 116.56 on the east edge (above the output buffers and below the
+keep-out). The 60 pins of vector 1 (``rec_tdata[59:30]`` and
+``rec_tdata[123:94]``) reach no cell, because the block never reads vector 1
+(Charadrius-MFR specification, Records and codes).
+
+The south pins are placed in a fixed order, with the core chains' pins west
+and east of the clocks, resets and ring, so that each chain starts and ends
+below the strip of the block that it covers. They are spread evenly between
+the field buffer and the output buffers, 1.776 to 1.824 um apart on the M5
+track grid, and move only with the outline or the south macros.
+
+=================== ========================================================
+x (um)              ports, west to east
+=================== ========================================================
+12.540 to 35.676    scan_in[0], scan_out[0] up to scan_in[6], scan_out[6]
+37.452              core_clk
+39.228              core_rst_n
+41.004              scan_en
+42.780 to 69.468    ring_in_data[0] up to ring_in_data[15]
+71.244              ring_in_valid
+73.020              ring_clk
+74.796              ring_rst_n
+76.572 to 81.948    scan_in[14], scan_out[14], scan_in[15], scan_out[15]
+83.724 to 110.412   ring_out_data[0] up to ring_out_data[15]
+112.188             ring_out_valid
+113.964 to 137.100  scan_in[7], scan_out[7] up to scan_in[13], scan_out[13]
+=================== ========================================================
+
+Keep-out
+~~~~~~~~
+
+The north-east corner of the core holds a keep-out of 24 x 24 um at x
+146.208 to 170.208 and y 118.560 to 142.560. It is a hard placement blockage
+and a routing blockage on M1 to M7, and no strap below M8 crosses it. On
+route-2 it holds no cell, row or M1 to M7 shape (``make check-floorplan``).
+The block's M8 and M9 straps run over it.
+
+Note that the abstract obstructs M1 to M9 over the whole die, and the
+keep-out does not show in it as free area.
+
+Supplies
+--------
+
+VDD and VSS are pins on M9 only. Each net has 16 vertical straps, 1.6 um
+wide, that run the full height of the die at a pitch of 10.8 um. The VSS
+straps start at x = 3.36 um and the VDD straps at x = 6.56 um (left edges),
+and the two nets alternate. The chip grid must reach every strap of both
+nets, since the drop figures below assume each one held at the supply.
+
+The block's own grid uses these layers.
+
+====== ====================================== ============ ==================
+layer  use                                    width (um)   pitch a net (um)
+====== ====================================== ============ ==================
+M1, M2 rails along the cell rows              0.018        0.54
+M3     not used by the grid
+M4     macro supply pins, reached from M5
+M5     straps, stopped at the keep-out        0.12         5.4
+M6     straps, stopped at the keep-out        0.288        5.4
+M7     straps, stopped at the keep-out        0.544        10.8
+M8     straps                                 1.6          10.8
+M9     straps and block pins                  1.6          10.8
+====== ====================================== ============ ==================
+
+Signals route on M1 to M7 only, and M8 and M9 carry supply alone.
+
+Static drop
+~~~~~~~~~~~
+
+The chip allows the block 3% of static drop on each rail. Run full-2
+measured the drop below with each rail fed ideally at its M9 pins and with
+the power of the workload test at TT (64.5 mW, of which 52.6 mW is in the
+macros). The percentages are of a 0.7 V supply.
+
+====== ================ ======================================= ======
+rail   drop             worst point                             run
+====== ================ ======================================= ======
+VDD    1.60%, 11.2 mV   u_out_buffer0 macro, (143.284, 19.104)  full-2
+VSS    1.50%, 10.5 mV   u_out_buffer0 macro, (143.284, 18.720)  full-2
+====== ================ ======================================= ======
+
+This is the last measured figure, and the release run's figure will replace
+it. The chip's own drop from its bumps to the block's M9 straps is not part
+of it and comes on top. The power and the drop are estimates, because the
+macros' power comes only from their typical views and the fixed figures of
+the sign-off limits.
+
+Clocks
+------
+
+=========== ========================= ==================== ======================= ===========
+clock       period                    relation             mean arrival,           pin cap,
+                                                           SS / TT / FF (full-2)   SS (route-2)
+=========== ========================= ==================== ======================= ===========
+core_clk    909 ps (1.1 GHz at SS),                        263.0 / 198.6 / 163.7   15.6 fF
+            10 ns in mode shift                            ps
+ring_clk    10 ns (100 MHz)           asynchronous to      84.9 / 63.8 / 51.9 ps   5.0 fF
+                                      core_clk
+=========== ========================= ==================== ======================= ===========
+
+The mean arrival is the mean clock latency at the block's registers, from
+the clock pin, and every port budget counts from it. The timing models carry
+the insertion delay as clock-tree arcs, against which a chip tree can be
+balanced.
+
+The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
+clocks in both modes, 5% early and late derate on cells and nets, and 10% on
+the macros. On full-2, ``core_clk`` skew was 62.4 ps, the registers on
+port paths lay within 21.3 ps of the mean (limit 45.45 ps, 5% of the
+period), and the worst clock pin slew at TT was 56.0 ps (limit 60 ps).
+
+Both clocks must run while either reset is held, since the minimum reset
+lengths count their edges.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and need no timing relation
+to either clock. Each passes through a two-stage synchronizer and a register
+tree in its own domain, and the block asserts and releases reset
+synchronously. Inside the block the path from each reset pin to its
+synchronizer is bounded to 909 ps. The timing models show this bound as a
+setup arc on each reset pin, but the chip can treat both resets as
+asynchronous.
+
+============ ============================================================
+reset        minimum length, with both clocks running
+============ ============================================================
+core_rst_n   8 ``ring_clk`` cycles (80 ns, 88 ``core_clk`` cycles)
+ring_rst_n   4 ``ring_clk`` cycles
+============ ============================================================
+
+``core_rst_n`` is longer because, when both resets start together, the
+ring node's request register is reset only at the fifth ``ring_clk`` edge,
+and the core must see that request low before it leaves reset
+(Charadrius-MFR specification, Resets).
+
+The port handshake registers are low at the latest from the sixth rising
+edge of their clock after the reset input falls. A neighbour must take no
+transfer before that edge, because until then an output can show anything,
+including ``cand_valid`` high with a random beat after power-up. After the reset input
+rises, the domain acts from the sixth rising edge of its clock.
+
+=============== =========== ==================== =====================================
+port            reset       while it is held     after release
+=============== =========== ==================== =====================================
+rec_tready      core_rst_n  low                  low until the core holds a
+                                                 configuration set from the ring, and
+                                                 whenever the engine has no room
+cand_valid,     core_rst_n  low                  low until the first candidate
+cand_last
+cand_data       core_rst_n  any value            defined only while cand_valid is high
+ring_out_valid  ring_rst_n  low                  low until a word passes the node
+ring_out_data   ring_rst_n  any value            defined only while ring_out_valid is
+                                                 high
+scan_out        either      last register of     read only in mode shift
+                            its chain
+=============== =========== ==================== =====================================
+
+A core reset alone loses the superblocks in flight and the candidates in the
+output buffer, clears the counters and the core's copy of the configuration,
+and keeps the ring registers. The next frame must start with a
+``rec_tuser`` beat. A ring reset alone returns the ring registers to their
+reset values (engine disabled) and loses the packet in the node, while the
+core finishes its current frame with its active set. Both together start the
+engine as after power-up.
+
+Configuration ring
+------------------
+
+The block is one node of the configuration ring. It registers the ring, and
+each word leaves on ``ring_out_data`` one ``ring_clk`` cycle after it enters.
+The host sends packets of a header and a data word into the ring's start and
+reads them back at its end, where a served packet returns with done set. A
+header, sent with done clear, is ``0x8000`` for a write plus the hop count times ``0x100`` plus the
+register address, where the hop count is the number of nodes ahead of the
+target. The word formats and register map are in the Charadrius-MFR
+interface (Configuration ring).
+
+For example, a write of W8 = 240 (a frame 1,920 pixels wide) to FRAME_WIDTH
+of the first node is the header ``0x8002`` followed by the data word
+``0x00F0``.
+
+After power-up the engine is programmed as follows:
+
+1. Release both resets as above. After a ring reset the node takes the
+   first valid word as a header.
+2. Read ID (0x00), which returns ``0x4D46``, to confirm the node's position.
+3. Write FRAME_WIDTH (0x02) with W8, FRAME_HEIGHT (0x03) with H8 and
+   CAND_SIZE (0x04) with 0 to 3 for S = 8, 16, 32 and 64, one packet each.
+   These change only the ring's shadow set.
+4. Write CONTROL (0x01) with ``0x3``. Bit 0 sets the enable, and bit 1
+   commits the shadow set, with that enable, and sets commit pending.
+5. Read STATUS (0x08) until bit 1 (commit pending) is clear and bit 2 (core
+   loaded) is set. The core's staged copy then holds the set.
+6. Start the frame with a ``rec_tuser`` beat, at which the staged set
+   becomes the frame's active set.
+
+A new set can be written and committed at any time, and it applies from the
+next ``rec_tuser`` beat. If two commits come before that beat, the later one
+applies. Committing with CONTROL = ``0x2`` disables the engine from the next
+frame, whose first beat then waits on the port. STATUS bit 0 (drained) shows
+that the engine holds no record, superblock or candidate and the candidate
+port is idle. A status read returns the last completed status transfer,
+which is at most about 0.2 us old.
+
+After a core reset alone the engine runs again with the same settings and
+no write, because the ring keeps its shadow and committed sets and sends the
+committed set to the core without end. ``rec_tready`` stays low until the set
+has arrived. The counters (CAND_COUNT, FRAME_COUNT, DROP_COUNT and
+ERROR_COUNT) start again from 0, and a STATUS read during the reset returns
+the last status transferred before it. After a ring reset, steps 3 to 5 must
+be repeated before the next frame.
+
+Port budgets
+------------
+
+Each port group has a budget for the chip's part of the path, counted from
+the block's mean clock arrival at SS, the same at every corner. An input
+budget is the latest time after the mean arrival at which the input may
+reach the block's pin. An output budget is the time left outside the block
+before the next edge's mean arrival, which must hold the neighbour's wire,
+logic and setup and any lead of its clock over the block's. Every minimum is
+0 ps. The block holds its outputs, and needs its inputs held, until its mean
+clock arrival, and any later clock at the neighbour must be covered by the
+neighbour's own wire delay.
+
+=================================== ====== ========== ======== ======= ==============
+ports                               dir    clock      max      min     neighbour
+=================================== ====== ========== ======== ======= ==============
+rec_tvalid, rec_tdata, rec_tlast,   in     core_clk   410 ps   0 ps    decoder
+rec_tuser
+rec_tready                          out    core_clk   410 ps   0 ps    decoder
+cand_ready                          in     core_clk   320 ps   0 ps    encode core
+cand_valid, cand_data, cand_last    out    core_clk   320 ps   0 ps    encode core
+ring_in_valid, ring_in_data         in     ring_clk   4000 ps  0 ps    ring
+ring_out_valid, ring_out_data       out    ring_clk   4000 ps  0 ps    ring
+=================================== ====== ========== ======== ======= ==============
+
+The record budget is the larger because the decoder sits across the die,
+while the encode core is adjacent. The decoder must therefore deliver its
+record beat within 410 ps of the block's mean ``core_clk`` arrival, and
+capture ``rec_tready`` with 410 ps of wire, logic and setup. The encode core
+must deliver ``cand_ready`` within 320 ps and capture the candidate beat
+with 320 ps. In mode shift every port has 4000 ps.
+
+The block's sign-off drove every input with BUFx4_ASAP7_75t_L and loaded
+every output with 10 fF. The timing models leave the driving cell out, and
+chip timing adds its own drivers.
+
+============================================= ============ ============= ======
+path                                          corner       slack         run
+============================================= ============ ============= ======
+worst input setup, rec_tvalid to rec_tready   SS           +8.7 ps       full-2
+worst output setup, rec_tready                SS           +254.0 ps     full-2
+worst output hold, cand_data[12]              FF           +60.6 ps      full-2
+worst hold of any path                        FF           +3.9 ps       full-2
+============================================= ============ ============= ======
+
+The record input path is the block's worst setup path and leaves no room
+for a decoder arrival later than 410 ps.
+
+Scan
+----
+
+Every flip-flop except those of the two reset synchronizers is a scan
+flip-flop, stitched into 16 chains between ``scan_in[n]`` and
+``scan_out[n]``. No chain crosses clocks. The scan flip-flop has only an
+inverted output, so a chain of odd length shows the inverse of the bit
+shifted in.
+
+=================================== ========== ======== ==================
+chains                              clock      length   scan_out shows
+=================================== ========== ======== ==================
+0, 2, 4, 6, 8, 10, 12               core_clk   540      the bit shifted in
+1, 3, 5, 7, 9, 11, 13               core_clk   541      its inverse
+14                                  ring_clk   103      its inverse
+15                                  ring_clk   104      the bit shifted in
+=================================== ========== ======== ==================
+
+The lengths are those of ``make check-floorplan`` and ``make
+check-scan-shift`` on route-2, and the latter shifted all 16 chains through
+the final netlist at 10 ns.
+
+The chains shift with ``scan_en`` high and both clocks at 10 ns (100 MHz),
+the period of mode shift. A full load takes 541 cycles. ``scan_en`` also
+drives the test enable of every clock gate and holds every gate open during
+shift. Mode shift closed on full-2 with hold slack of +21.3 ps at SS and
++3.9 ps at FF.
+
+For functional operation ``scan_en`` must be held low and ``scan_in[15:0]``
+held low. Mode func fixes both by case analysis and times no path from
+them. ``scan_out`` has only a bound of one core period in mode
+func and is not a functional output.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout. The timing
+views are written one corner a session.
+
+==================== ================================================ ==================
+file                 contents                                         corner and mode
+==================== ================================================ ==================
+mfr.gds              layout stream of the final layout
+mfr.lef              abstract: signal pins, VDD and VSS on M9,
+                     obstruction on M1 to M9 over the whole die
+mfr.v                netlist without supplies
+mfr_power.v          netlist with supplies
+mfr.spef             routed parasitics                                the kit's one
+                                                                      extraction corner,
+                                                                      for every corner
+mfr_func_SS.sdc,     constraints of mode func, with the reference     SS, FF
+mfr_func_FF.sdc      registers resolved, without driving cells
+mfr_shift_SS.sdc     constraints of mode shift                        SS
+mfr_SS.lib           timing model                                     SS (0.63 V, 100 C),
+                                                                      mode func
+mfr_FF.lib           timing model                                     FF (0.77 V, 0 C),
+                                                                      mode func
+==================== ================================================ ==================
+
+There is no timing model at TT and none for mode shift. Chip timing at TT or
+in shift therefore needs the netlist and the parasitics. The views in hand were
+written from route-2's layout and will be written again from the release
+layout.
+
+These figures are estimates:
+
+- every timing figure on a path through an SRAM macro, because the kit has
+  only typical-corner views of the macros (they take a 10% derate instead)
+- the power and the static drop, which rest on the macros' power
+- wire parasitics at SS and FF, which come from one set of extraction rules
+  and are the same at both corners
+
+The GDS holds the macros as empty cells, since the kit has no layout of
+them, and DRC and LVS read them as their LEF pins. On full-2 the DRC deck ran on
+54 of the die's 270 windows, and LVS traced metal and vias to the cell pins
+without extracting devices, since the kit has no LVS deck.
+
+Open items
+----------
+
+Run full-2 passed 25 checks and failed three, and each miss stands in the
+project's pending list.
+
+- The ``rtl`` check leaves 466 of 8,071 registers unproved against the
+  RTL. A fix for this can change the netlist and the layout.
+- The ``electrical`` check finds five pins over the 200 ps slew limit
+  (worst 215.1 ps), all on one net.
+- The ``gatesim`` check failed on a bench fault and passed on the same
+  layout once the bench was fixed (``signoff run --only bench,gatesim``).
+- Five routed solver stages lie above the stage-slack bar, and the pipeline
+  may be regrouped. The latency from bank read to first beat was 14 cycles
+  on route-2 and can change. The encode core should rely only on the limit
+  of 34 cycles.
+
+Not yet measured on a release layout, since none has been built:
+
+- the west and east pin positions, the static drop, the power, the port
+  slacks and the views, all of which are route-2's or full-2's here
+- a whole ``make signoff`` from a clean checkout, and a sign-off run with
+  the release bars
+- any timing of the block in the chip, with its views or flat, and any
+  comparison of the timing models against flat timing
+- the drop with the chip's own supply network in place of ideal sources at
+  the M9 pins
