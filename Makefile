@@ -285,6 +285,8 @@ views: $(FINAL)/final.gds
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_SS.log flow/views_timing.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_FF.log flow/views_timing.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(VIEWS)/timing_shift.log flow/views_timing.tcl
+	VIEWS_DIR=$(VIEWS) openroad -exit -no_init -log $(VIEWS)/read_lef.log flow/views_lef.tcl
+	for code in SS FF; do VIEWS_DIR=$(VIEWS) VIEW_CODE=$$code sta -exit -no_init flow/views_check.tcl > $(VIEWS)/check_$$code.log 2>&1 || { cat $(VIEWS)/check_$$code.log; exit 1; }; done
 
 # the whole design from the committed files to GDS, then the sign-off
 # command and the project's checks on the final layout with their broken

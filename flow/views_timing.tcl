@@ -29,3 +29,15 @@ if {$mode eq "func"} {
 }
 report_checks -path_delay max -through [get_ports {rec_tvalid cand_valid}] -group_path_count 2 -format end
 report_checks -path_delay min -through [get_ports {rec_tvalid cand_valid}] -group_path_count 2 -format end
+
+# block figures for the comparison with the timing model
+if {$mode eq "func"} {
+  set figures [open $views/block_$code.txt w]
+  puts $figures "mean_arrival core_clk [mean_clock_arrival core_clk]"
+  foreach {port side} {rec_tvalid max rec_tlast max cand_ready max rec_tready max cand_valid max
+      rec_tvalid min rec_tlast min cand_ready min rec_tready min cand_valid min} {
+    set path [lindex [find_timing_paths -through [get_ports $port] -path_delay $side -group_path_count 1] 0]
+    puts $figures [format "slack %s %s %.2f" $port $side [get_property $path slack]]
+  }
+  close $figures
+}
