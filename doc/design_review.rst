@@ -4,8 +4,8 @@ Charadrius-MFR design review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
-added rows C1 to C3. Rows L1 to L6 are findings of the layout runs that
-changed the design or its flow. The last column names the test or run that
+added rows C1 to C3. Rows L1 to L4 are findings of the layout runs that
+changed the design or its flow, and B1 a finding of the bench. The last column names the test or run that
 covers the row; a row whose test does not exist yet says so.
 
 Findings
@@ -196,3 +196,13 @@ Findings
        parasitics before the SDC.
      - route-2 timed with the flow's own extraction and the SDC read last:
        +8.72 ps, equal to sign-off's figure
+   * - B1
+     - With the engine full and ``cand_ready`` low, a frame's ``rec_tuser``
+       beat was accepted under one set and the frame took a set committed 1
+       to 24 cycles later, because the unpacker read the staged set only
+       when the start was decided, after the beat had waited for room.
+     - serious
+     - Each accepted beat keeps the set staged at its edge, and a frame
+       start takes the set of its own beat; a beat accepted as the engine
+       was disabled waits for a set with enable = 1.
+     - bench run ``test=commit_sweep``, busy-engine phase (24 offsets)

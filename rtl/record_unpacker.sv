@@ -36,8 +36,17 @@ module record_unpacker
 
   localparam int TAG_DEPTH = 3;
 
+  // set staged in the core
+  typedef struct packed {
+    logic       enable;
+    logic [1:0] size;
+    logic [9:0] height;
+    logic [9:0] width;
+  } staged_set_t;
+
   // intake skid buffer, two entries in a ring
   logic [69:0]  entry [2];
+  staged_set_t  entry_set [2];
   logic         write_sel;
   logic         read_sel;
   logic [1:0]   held;
@@ -45,6 +54,12 @@ module record_unpacker
   logic [67:0]  head_data;
   logic         head_last;
   logic         head_user;
+  staged_set_t  head_set;
+  staged_set_t  staged;
+  logic         start_enable;
+  logic [9:0]   start_width;
+  logic [9:0]   start_height;
+  logic [1:0]   start_size;
   logic         ready_q;
 
   // framing state
@@ -106,7 +121,7 @@ module record_unpacker
   assign buffer_room = (issue_ptr - fb_rd_ptr) != 8'd128;
   assign tag_room = tag_count != 2'(TAG_DEPTH);
   assign beat_start = !word_index[0];
-  assign size_ok = (cfg_width != 10'd0) && (cfg_width <= 10'(W8_MAX)) && (cfg_height != 10'd0) && (cfg_height <= 10'(H8_MAX));
+  assign size_ok = (start_width != 10'd0) && (start_width <= 10'(W8_MAX)) && (start_height != 10'd0) && (start_height <= 10'(H8_MAX));
   assign last_col = cols_left <= 10'd8;
   assign last_row = rows_left <= 10'd8;
   assign sb_end = word_index == 6'd63;
@@ -116,8 +131,8 @@ module record_unpacker
   assign do_pad = padding && buffer_room;
   assign do_pad_enter = !padding && head_valid && head_user && frame_q && beat_start && (word_index != 6'd0);
   assign do_close = !padding && head_valid && head_user && frame_q && (word_index == 6'd0);
-  assign do_drop = !padding && head_valid && head_user && !frame_q && cfg_enable && !size_ok;
-  assign do_start = !padding && head_valid && head_user && !frame_q && cfg_enable && size_ok && buffer_room && tag_room;
+  assign do_drop = !padding && head_valid && head_user && !frame_q && start_enable && !size_ok;
+  assign do_start = !padding && head_valid && head_user && !frame_q && start_enable && size_ok && buffer_room && tag_room;
   assign do_first = !padding && head_valid && !head_user && frame_q && beat_start && buffer_room && (tag_room || (word_index != 6'd0));
   assign do_second = !padding && head_valid && frame_q && !beat_start && buffer_room;
   assign do_discard = !padding && head_valid && !head_user && !frame_q;
@@ -152,30 +167,45 @@ module record_unpacker
   always_ff @(posedge clk) begin
     if (held != 2'd2) begin
       entry[write_sel] <= {rec_tlast, rec_tuser, beat_kept};
+      entry_set[write_sel] <= staged;
     end
   end
 
   // the head's flags get their own registers, since every decision waits on them
   logic         next_last;
   logic         next_user;
+  staged_set_t  next_set;
 
   always_comb begin
     next_last = head_last;
     next_user = head_user;
+    next_set = head_set;
     if (do_pop && (held == 2'd2)) begin
       next_last = entry[!read_sel][69];
       next_user = entry[!read_sel][68];
+      next_set = entry_set[!read_sel];
     end
     else if ((do_pop || (held == 2'd0)) && push) begin
       next_last = rec_tlast;
       next_user = rec_tuser;
+      next_set = staged;
     end
   end
 
   always_ff @(posedge clk) begin
     head_last <= next_last;
     head_user <= next_user;
+    head_set <= next_set;
   end
+
+  // a frame start takes the set that was staged when its beat was accepted,
+  // however long the beat then waits for room. A beat accepted in the cycle
+  // that the engine was disabled waits for a set with enable = 1 and takes it.
+  assign staged = '{enable: cfg_enable, size: cfg_size, height: cfg_height, width: cfg_width};
+  assign start_enable = head_set.enable || cfg_enable;
+  assign start_width = head_set.enable ? head_set.width : cfg_width;
+  assign start_height = head_set.enable ? head_set.height : cfg_height;
+  assign start_size = head_set.enable ? head_set.size : cfg_size;
 
   assign head_valid = held != 2'd0;
   assign head_data = entry[read_sel][67:0];
@@ -254,11 +284,11 @@ module record_unpacker
       if (!frame_wide_q) begin
         sb_row <= 7'd0;
         sb_col <= 6'd0;
-        rows_left <= cfg_height;
-        cols_left <= cfg_width;
-        active_width <= cfg_width;
-        active_height <= cfg_height;
-        active_size <= cfg_size;
+        rows_left <= start_height;
+        cols_left <= start_width;
+        active_width <= start_width;
+        active_height <= start_height;
+        active_size <= start_size;
       end
       if (do_start) begin
         dropping <= 1'b0;
@@ -364,9 +394,9 @@ module record_unpacker
     new_tag.frame_start = !frame_wide_q;
     new_tag.sb_row = frame_wide_q ? sb_row : 7'd0;
     new_tag.sb_col = frame_wide_q ? sb_col : 6'd0;
-    new_tag.width = frame_wide_q ? active_width : cfg_width;
-    new_tag.height = frame_wide_q ? active_height : cfg_height;
-    new_tag.size = frame_wide_q ? active_size : cfg_size;
+    new_tag.width = frame_wide_q ? active_width : start_width;
+    new_tag.height = frame_wide_q ? active_height : start_height;
+    new_tag.size = frame_wide_q ? active_size : start_size;
   end
 
   // next head

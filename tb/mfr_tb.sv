@@ -22,15 +22,30 @@ module mfr_tb;
 
   localparam longint RING_PERIOD_PS = 10000;
 
-  // commit sweep: two sets that differ in every field but enable
-  localparam int SWEEP_WIDTH[2] = '{8, 7};
-  localparam int SWEEP_HEIGHT[2] = '{8, 6};
-  localparam int SWEEP_SIZE[2] = '{3, 2};
+  // commit sweep: sets 0 and 1 serve the idle engine and sets 2 and 3 the
+  // busy one. The two sets of a pair differ in every field but enable, and
+  // each is one superblock, so the same beats serve either set.
+  localparam int SWEEP_WIDTH[4] = '{8, 7, 8, 7};
+  localparam int SWEEP_HEIGHT[4] = '{8, 6, 8, 6};
+  localparam int SWEEP_SIZE[4] = '{3, 2, 2, 3};
   localparam int SWEEP_FIRST = -3;
   localparam int SWEEP_PHASED_LAST = 26;
   localparam int SWEEP_LAST = 60;
   localparam int SWEEP_PHASES = 8;
   localparam int SWEEP_TRIAL_TICKS = 19;
+
+  // busy sweep: core edges from the timed frame start to the commit
+  localparam int BUSY_OLD = 2;
+  localparam int BUSY_NEW = 3;
+  localparam int BUSY_FIRST = 1;
+  localparam int BUSY_LAST = 24;
+  localparam int BUSY_SETTLE = 300;
+  localparam int BUSY_MARGIN = 40;
+
+  // With S = 32 and cand_ready low, the engine takes 21 one-superblock frames
+  // and then only the first two beats of the next, whose start waits for room
+  // in the field buffer. A change of this depth fails the trial's own check.
+  localparam int BUSY_FILL = 21;
 
   typedef struct {
     int width;
@@ -43,6 +58,7 @@ module mfr_tb;
     int trial;
     int offset;
     bit first;
+    bit busy;
     int old_set;
     int new_set;
     rec_beat_t beats[$];
@@ -179,6 +195,7 @@ module mfr_tb;
   longint trial_clear_ps[$];
   int sweep_judged;
   int sweep_outcomes[4];
+  int busy_wrong[$];
 
   // reporting
 
@@ -1488,6 +1505,7 @@ module mfr_tb;
     rec_pause = 1;
     f.trial = trial;
     f.offset = offset;
+    f.busy = 0;
     f.old_set = trial % 2;
     f.new_set = (trial + 1) % 2;
     for (int i = 0; i < 2; i++) begin
@@ -1507,15 +1525,24 @@ module mfr_tb;
     rec_pause = 0;
   endtask
 
+  // lets the paused frame start go, to be taken the given number of core edges before the commit
+  task automatic busy_start_at(int lag, longint commit_ps);
+    do
+      @(posedge core_clk);
+    while (edges_after(now_ps(), commit_ps) > lag + 2);
+    #(core_high_ns / 2.0);
+    rec_pause = 0;
+  endtask
+
   // one commit and its reads of STATUS
-  task automatic commit_trial(int trial, int offset, longint start_tick);
+  task automatic commit_trial(int trial, int offset, longint start_tick, bit busy);
     int next;
     int polls;
     longint commit_ps;
     longint clear_ps;
     logic [15:0] words[$];
     logic [15:0] value;
-    next = trial % 2;
+    next = busy ? BUSY_OLD : trial % 2;
     do
       host.wait_ticks(1);
     while (host.ticks < start_tick);
@@ -1524,7 +1551,10 @@ module mfr_tb;
     commit_ps = now_ps() + 3 * RING_PERIOD_PS;
     trial_commit_ps.push_back(commit_ps);
     fork
-      sweep_frames_at(trial, offset, commit_ps);
+      if (busy)
+        busy_start_at(offset, commit_ps);
+      else
+        sweep_frames_at(trial, offset, commit_ps);
     join_none
 
     // commit, the next set's shadow writes, then four reads of STATUS
@@ -1614,7 +1644,7 @@ module mfr_tb;
         @(posedge core_clk);
       commit_ps = trial_commit_ps[f.trial];
       clear_ps = trial_clear_ps[f.trial];
-      offset = edges_after(commit_ps, start_ps);
+      offset = f.busy ? edges_after(start_ps, commit_ps) : edges_after(commit_ps, start_ps);
       if (f.first && offset != f.offset)
         bench_error($sformatf("trial %0d: frame start taken at offset %0d, planned at %0d", f.trial, offset, f.offset));
 
@@ -1636,16 +1666,25 @@ module mfr_tb;
         bench_error($sformatf("trial %0d: frame started at offset %0d has size %0d, from neither set", f.trial, offset, size));
         taken = (required >= 0) ? required : f.old_set;
       end
-      if (required >= 0 && taken != required)
+      if (required >= 0 && taken != required && f.busy)
+        bench_error($sformatf("trial %0d: frame start beat taken by the full engine at %0.3f ns, commit sampled %0d core cycles later at %0.3f ns, pending clear at %0.3f ns; the frame took set %0d (W8 %0d, H8 %0d, S %0d), but set %0d (W8 %0d, H8 %0d, S %0d), staged at its beat, applies",
+                              f.trial, real'(start_ps) / 1000.0, offset, real'(commit_ps) / 1000.0, real'(clear_ps) / 1000.0,
+                              taken, SWEEP_WIDTH[taken], SWEEP_HEIGHT[taken], 8 << SWEEP_SIZE[taken],
+                              required, SWEEP_WIDTH[required], SWEEP_HEIGHT[required], 8 << SWEEP_SIZE[required]));
+      else if (required >= 0 && taken != required)
         bench_error($sformatf("trial %0d: frame started %0d core cycles after the commit took the %0s set, the %0s one applies",
                               f.trial, offset, (taken == f.new_set) ? "new" : "old",
                               (required == f.new_set) ? "new" : "old"));
+      if (required >= 0 && taken != required && f.first && f.busy)
+        busy_wrong.push_back(offset);
       if (required >= 0)
         sweep_outcomes[(required == f.new_set) ? 1 : 0]++;
       else
         sweep_outcomes[(taken == f.new_set) ? 3 : 2]++;
 
-      // reference candidates of the set taken
+      // Candidates are compared with the set taken. That is the set that
+      // applies unless an error was reported above, and keeping to it holds
+      // the later frames aligned with their candidates.
       fr.stage(1, SWEEP_WIDTH[taken], SWEEP_HEIGHT[taken], SWEEP_SIZE[taken]);
       foreach (f.beats[j])
         fr.beat(f.beats[j].data, f.beats[j].last, f.beats[j].user);
@@ -1668,9 +1707,63 @@ module mfr_tb;
     end
   endtask
 
+  // Frames fill the engine with cand_ready low, the timed frame's start beat
+  // is taken, and the next set is committed behind it. cand_ready rises only
+  // once commit pending has cleared, so the new set is staged in the core
+  // while the frame start still waits in the engine.
+  task automatic busy_trial(int trial, int lag);
+    sweep_frame_t f;
+    int cycles;
+    int entered;
+    f.trial = trial;
+    f.offset = lag;
+    f.busy = 1;
+    f.old_set = BUSY_OLD;
+    f.new_set = BUSY_NEW;
+    ready_mode = READY_LOW;
+
+    // frames ahead of the timed one
+    for (int i = 0; i < BUSY_FILL; i++) begin
+      gen.set_style(STYLE_MIXED);
+      gen.make_frame(8, 8);
+      f.first = 0;
+      f.beats = gen.beats;
+      sweep_queue.push_back(f);
+      send_beats();
+    end
+    cycles = 0;
+    while ((rec_queue.size() > 0 || rec_presented) && cycles < 2000 + 64 * BUSY_FILL) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (rec_queue.size() > 0 || rec_presented)
+      bench_error($sformatf("trial %0d: %0d beats ahead of the timed frame not taken with cand_ready low",
+                            trial, rec_queue.size() + int'(rec_presented)));
+
+    // timed frame, held back until the engine has stalled
+    rec_pause = 1;
+    gen.set_style(STYLE_MIXED);
+    gen.make_frame(8, 8);
+    f.first = 1;
+    f.beats = gen.beats;
+    sweep_queue.push_back(f);
+    send_beats();
+    core_wait(BUSY_SETTLE);
+    commit_trial(trial, lag, host.ticks + 1, 1);
+    core_wait(BUSY_MARGIN);
+
+    // the start beat and at most the next one are in
+    entered = 32 - rec_queue.size() - int'(rec_presented);
+    if (entered < 1 || entered > 2)
+      bench_error($sformatf("trial %0d: %0d beats of the timed frame taken with cand_ready low, expected 1 or 2",
+                            trial, entered));
+    ready_mode = READY_HIGH;
+  endtask
+
   task automatic test_commit_sweep();
     int trial;
     int frames;
+    int first_trial;
     longint first_tick;
     power_up();
     ready_mode = READY_HIGH;
@@ -1696,17 +1789,48 @@ module mfr_tb;
     first_tick = host.ticks + 2;
     for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
       for (int phase = 0; phase < ((offset <= SWEEP_PHASED_LAST) ? SWEEP_PHASES : 1); phase++) begin
-        commit_trial(trial, offset, first_tick + longint'(trial) * SWEEP_TRIAL_TICKS);
+        commit_trial(trial, offset, first_tick + longint'(trial) * SWEEP_TRIAL_TICKS, 0);
         trial++;
       end
     for (int i = 0; i < 4000 && sweep_judged < frames; i++)
       @(posedge core_clk);
     if (sweep_judged != frames)
       bench_error($sformatf("%0d of %0d sweep frames judged", sweep_judged, frames));
-    frames_deferred = 0;
-    ring_stamps_on = 0;
     $display("%0d trials, %0d frames: %0d had to take the old set and %0d the new one; of the others %0d took the old set and %0d the new one",
              trial, frames, sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2], sweep_outcomes[3]);
+
+    // busy engine, from the old set with the new one in the shadow set
+    first_trial = trial;
+    configure(1, SWEEP_WIDTH[BUSY_OLD], SWEEP_HEIGHT[BUSY_OLD], SWEEP_SIZE[BUSY_OLD]);
+    frames = (BUSY_LAST - BUSY_FIRST + 1) * (BUSY_FILL + 1);
+    sweep_judged = 0;
+    foreach (sweep_outcomes[i])
+      sweep_outcomes[i] = 0;
+    fork
+      judge_sweep(frames);
+    join_none
+    for (int lag = BUSY_FIRST; lag <= BUSY_LAST; lag++) begin
+      host.write(REG_FRAME_WIDTH, 16'(SWEEP_WIDTH[BUSY_NEW]));
+      host.write(REG_FRAME_HEIGHT, 16'(SWEEP_HEIGHT[BUSY_NEW]));
+      host.write(REG_CAND_SIZE, 16'(SWEEP_SIZE[BUSY_NEW]));
+      core_wait(100);
+      busy_trial(trial, lag);
+      for (int i = 0; i < 20000 && sweep_judged < (trial - first_trial + 1) * (BUSY_FILL + 1); i++)
+        @(posedge core_clk);
+
+      // the commit left the old set in the shadow set
+      host.write(REG_CONTROL, 16'h0003);
+      host.wait_commit();
+      trial++;
+    end
+    if (sweep_judged != frames)
+      bench_error($sformatf("%0d of %0d busy sweep frames judged", sweep_judged, frames));
+    frames_deferred = 0;
+    ring_stamps_on = 0;
+    $display("busy engine: %0d trials, %0d frames: %0d had to take the old set and %0d the new one; %0d timed starts took the new set",
+             trial - first_trial, frames, sweep_outcomes[0], sweep_outcomes[1], busy_wrong.size());
+    foreach (busy_wrong[i])
+      $display("busy engine: commit %0d core cycles after the start beat, new set taken", busy_wrong[i]);
     end_checks("commit_sweep");
   endtask
 
@@ -1803,7 +1927,7 @@ module mfr_tb;
       "reset_min": watchdog_ns = 250000;
       "corners": watchdog_ns = 60000;
       "frames": watchdog_ns = 150000;
-      "commit_sweep": watchdog_ns = 220000;
+      "commit_sweep": watchdog_ns = 440000;
       default: watchdog_ns = 10000;
     endcase
     fork
