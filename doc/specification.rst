@@ -652,8 +652,8 @@ area of 24,945.1 um2. A later change to the RTL needs a reason from a
 report, a review finding or a failing test. The outline is a fixed setting
 of the floorplan from then on, so later changes are placed in the same core.
 
-Two changes were made after the freeze, each for a report of the routed
-layout route-2:
+Three changes were made after the freeze. The first two answer reports of
+the routed layout route-2, and the third a failing bench case:
 
 - The equivalence check of sign-off run full-2 left 466 of 8,071 registers
   unproved. The gatherer now holds only the read step of each bank in packed
@@ -665,6 +665,10 @@ layout route-2:
   cycles. The registers loaded at the bank read edge hold copies of the read
   port's bank select and valid bit, which no logic can precede, so they are
   named as part of the read port and not as a stage.
+- With the engine full, a frame whose ``rec_tuser`` beat waited in the
+  unpacker for room took a set committed after the beat (bench run
+  ``test=commit_sweep``). Each accepted beat now keeps the set staged at
+  its edge, and the frame takes that set.
 
 A slow-corner cycle of 909 ps less clock-to-output (about 90 ps derated),
 setup (about 20 ps), 27 ps of uncertainty, skew and 5% derate leaves about
