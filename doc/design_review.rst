@@ -4,7 +4,7 @@ Charadrius-MFR design review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
-added rows C1 to C3. Rows L1 to L4 are findings of the layout runs that
+added rows C1 to C3. Rows L1 to L6 are findings of the layout runs that
 changed the design or its flow, and B1 a finding of the bench. The last column names the test or run that
 covers the row; a row whose test does not exist yet says so.
 
@@ -196,6 +196,30 @@ Findings
        parasitics before the SDC.
      - route-2 timed with the flow's own extraction and the SDC read last:
        +8.72 ps, equal to sign-off's figure
+   * - L5
+     - Sign-off run full-2 found five pins at 211 to 215 ps against the
+       200 ps slew limit, on one AO21x1 net that drives a register and its
+       three placement copies; the repair after global routing saw the four
+       loads and left the driver as it was.
+     - moderate
+     - Drivers still over the target after repair are sized up, after
+       placement and after the global-route repairs, which keep 12% slew
+       and 15% capacitance margin for the measured gap to sign-off's
+       extraction.
+     - route-2's clock-tree database replayed to global route (the net at
+       124 to 130 ps, no pin over 200 ps); open: sign-off ``electrical`` on
+       the next routed layout
+   * - L6
+     - The repair round's detailed route on route-2 stopped on DRT-1231
+       after 59 spacing markers, even with nothing moved: the router read
+       the clock root nets' tapered pin vias back at their rule's double
+       spacing.
+     - moderate
+     - The round lifts the rule from nets that keep their wiring for the
+       route and restores it after, and it starts on every class that
+       sign-off judges.
+     - the round on a copy of route-2 (0 markers, 18 min); open: a round in
+       a signed run
    * - B1
      - With the engine full and ``cand_ready`` low, a frame's ``rec_tuser``
        beat was accepted under one set and the frame took a set committed 1
