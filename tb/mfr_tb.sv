@@ -1452,6 +1452,27 @@ module mfr_tb;
       gen.beats = plan_queue[i].beats;
       send_beats();
     end
+    wait_drained(100000, "corners");
+
+    // S = 64 superblocks in consecutive slots
+    // At S = 64 the fit reads one superblock per intake unless both banks are full. The
+    // first frame fills the output buffer, and both banks fill behind it. Superblocks of
+    // column 0 take their above list from offsets 4 to 7 and those of column 1 from 0 to 3,
+    // and every two superblocks in read order but the first two differ in above_mask.
+    ready_mode = READY_LOW;
+    configure(1, 8, 8, 0);
+    send_frame(8, 8, STYLE_SMOOTH);
+    wait_started(starts_taken + 1, 4000);
+    configure(1, 12, 24, 3);
+    gen.craft_frame(12, 24);
+    for (int row = 0; row < 24; row++)
+      for (int col = 0; col < 12; col++)
+        gen.craft_set(row, col, (row % 8 == 7 && col < 4) ? 1 : 4 + col % 4, row - col, 2 * col - row);
+    gen.make_frame(12, 24);
+    send_beats();
+    wait_started(starts_taken + 1, 4000);
+    core_wait(1500);
+    ready_mode = READY_HIGH;
     end_checks("corners");
 
     foreach (bin_hits[i]) begin
