@@ -18,15 +18,29 @@ set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
 set fanouts [sta::max_fanout_violation_count]
 set clock_slews [repair_clock_slew 60 0]
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout violations, %d clock drivers over 60 ps" \
-  $setup $hold $slews $capacitances $fanouts $clock_slews]
+
+# registers whose clock pins hang on an upper level of a tree, among its
+# buffers; one 74 um from its BUFx24 driver kept that net at 64 ps at TT
+# against the 60 ps limit (route-3)
+set stray {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_[0-9]} [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend stray $iterm
+    }
+  }
+}
+puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout violations, %d clock drivers over 60 ps, %d registers on upper tree levels" \
+  $setup $hold $slews $capacitances $fanouts $clock_slews [llength $stray]]
 set changed 0
 set markers 0
 
 # repair round
-# on any miss of setup, hold, slew, capacitance or fanout; cells that repair
-# adds or moves get their nets rerouted, and the rest of the wiring stays
-if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts} {
+# on any miss of setup, hold, slew, capacitance, fanout or clock-pin slew;
+# cells that repair adds or moves get their nets rerouted, and the rest of
+# the wiring stays
+if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $clock_slews || [llength $stray]} {
   remove_fillers
   foreach inst [$block getInsts] {
     set place($inst) [$inst getLocation]
@@ -40,6 +54,11 @@ if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts} {
   # mend
   if {$capacitances || $fanouts} {
     repair_design
+  }
+  foreach iterm $stray {
+    set name [string map {/ _ [ _ ] _ $ _} [[$iterm getInst] getName]]
+    buffer_clock_pins [list $iterm] [$iterm getNet] tap_$name
+    puts "clock tap: [[$iterm getInst] getName] gets a buffer of its own"
   }
   repair_clock_slew 60
   set skewed [useful_skew]
