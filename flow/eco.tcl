@@ -56,7 +56,9 @@ if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $clock_sle
     repair_design
   }
   foreach iterm $stray {
-    set name [string map {/ _ [ _ ] _ $ _} [[$iterm getInst] getName]]
+    # the escapes of bus brackets go too; a net name with a backslash broke
+    # the SPEF that extraction writes
+    set name [string map {/ _ [ _ ] _ $ _ \\ {}} [[$iterm getInst] getName]]
     buffer_clock_pins [list $iterm] [$iterm getNet] tap_$name
     puts "clock tap: [[$iterm getInst] getName] gets a buffer of its own"
   }
