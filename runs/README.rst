@@ -27,22 +27,32 @@ route-1   place-6, first grid,   GDS        60,473    -0.9     -0.9     +1.9    
           all-Vt fillers (d)
 route-2   place-6, second grid,  GDS        60,592    +8.7     0        +3.9       0         0     8,351 (c)
           shift paths timed
+place-7   ten solver stages,     placement  58,416    +10.5    0        -12.5      -         -     7,846
+          frozen outline (e)
+route-3   place-7, slew repair,  GDS        61,527    +27.9    0        +5.2       0         0     8,408 (c)
+          repair round (e)
+route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
+          in the round (f)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
-(c) from the whole sign-off run on the layout (full-1, full-2), fillers left out.
+(c) from the whole sign-off run on the layout (full-1 to full-4), fillers left out.
 (d) built with a filler setting that was not committed at the time; the
 committed flow has it since route-2.
+(e) ``make signoff`` on a clean checkout of commit 98920b9.
+(f) the same build, with the repair round of commit 0ac6792 run again on
+route-3's routed database.
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
 (place-4), ``flow_checks.rst`` (place-5), ``reset_x.rst`` and
 ``project_checks.rst`` (place-6), and
 ``clock_tree_and_global_route.rst`` (cts-1 and groute-1),
-``first_signoff.rst`` (route-1 and full-1) and ``routed_signoff.rst``
-(route-2 and full-2). The placed layout picture of place-6 is
+``first_signoff.rst`` (route-1 and full-1), ``routed_signoff.rst``
+(route-2 and full-2), ``repair_round.rst`` (findings on copies of route-2)
+and ``clean_signoff.rst`` (place-7, route-3, route-4, full-3 and full-4). The placed layout picture of place-6 is
 ``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
-and the routed one of route-2 is ``final.png``, made by
+and the routed one of route-4 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
-figures of full-2, written by ``signoff run --record``.
+figures of full-4, written by ``signoff run --record``.
