@@ -4,7 +4,7 @@ Charadrius-MFR design review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
-added rows C1 to C3. Rows L1 to L6 are findings of the layout runs that
+added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
 changed the design or its flow, and B1 a finding of the bench. The last column names the test or run that
 covers the row; a row whose test does not exist yet says so.
 
@@ -50,8 +50,8 @@ Findings
      - Stage counts come from the synthesized depth and are balanced by
        hand, never padded. A register shared by several phases belongs to
        one stage.
-     - ``make check-stage-slack``: figures on the placed database; open:
-       the bar on the routed database
+     - ``make check-stage-slack`` on the placed database and on route-4's
+       routed database (ten stages, +33.8 to +111.8 ps)
    * - R4
      - The seven macros and their pin channels did not fit along the north
        edge (125 um of macros and four channels against 147 um beside the
@@ -174,8 +174,8 @@ Findings
      - serious
      - Packed step arrays holding only the read step; a register of its own
        for the head tag; copies named ``<register>$clone<N>``.
-     - sign-off ``rtl`` and ``equiv`` on the synthesized netlist and on a
-       placed database (7 of 7 items each); open: the routed database
+     - sign-off ``rtl`` and ``equiv`` on the synthesized netlist, on a
+       placed database, and on route-3 and route-4 (full-3, full-4)
    * - L3
      - Route-2's twelve solver stages lay between +25.1 and +558.5 ps at SS,
        and together held too little logic for twelve stages inside the 0 to
@@ -184,8 +184,8 @@ Findings
      - Ten stages, with carry-save trees and adders cut between levels;
        latency 13 cycles. The registers loaded at the bank read edge are
        named as the read port, since no logic can come before them.
-     - ``make check-stage-slack`` on the placed database (+12.5 to +135.6
-       ps); open: the routed database
+     - ``make check-stage-slack`` on the placed database and on route-4
+       (+33.8 to +111.8 ps)
    * - L4
      - The flow read setup +24.2 ps on the record input path of route-2 and
        sign-off +8.7 ps. The flow read its SDC before the wire parasitics,
@@ -207,8 +207,8 @@ Findings
        and 15% capacitance margin for the measured gap to sign-off's
        extraction.
      - route-2's clock-tree database replayed to global route (the net at
-       124 to 130 ps, no pin over 200 ps); open: sign-off ``electrical`` on
-       the next routed layout
+       124 to 130 ps); sign-off ``electrical`` on route-3 and route-4 (worst
+       188.4 ps)
    * - L6
      - The repair round's detailed route on route-2 stopped on DRT-1231
        after 59 spacing markers, even with nothing moved: the router read
@@ -218,8 +218,8 @@ Findings
      - The round lifts the rule from nets that keep their wiring for the
        route and restores it after, and it starts on every class that
        sign-off judges.
-     - the round on a copy of route-2 (0 markers, 18 min); open: a round in
-       a signed run
+     - the round on a copy of route-2 (0 markers, 18 min), and in the
+       builds of route-3 and route-4 (0 markers, 10 min each)
    * - B1
      - With the engine full and ``cand_ready`` low, a frame's ``rec_tuser``
        beat was accepted under one set and the frame took a set committed 1
@@ -230,3 +230,11 @@ Findings
        start takes the set of its own beat; a beat accepted as the engine
        was disabled waits for a set with enable = 1.
      - bench run ``test=commit_sweep``, busy-engine phase (24 offsets)
+   * - L7
+     - In route-3 a placement copy of a register hung on an upper level of
+       the register tree, 74 um from its BUFx24 driver, and its clock pin
+       reached 64.0 ps at TT against the 60 ps limit (full-3).
+     - moderate
+     - The repair round gives every register on an upper tree level a
+       clock buffer of its own, and starts on a clock driver over 60 ps.
+     - sign-off ``clocks`` on route-4 (worst clock pin 32.9 ps at TT)
