@@ -2,17 +2,20 @@ Charadrius-MFR integration
 ==========================
 
 Charadrius-MFR is delivered as one flat hard macro, ``mfr``, with seven SRAM
-macros inside it and 60,592 placed cells on route-2. The VP9 decoder feeds it
+macros inside it and 61,530 placed cells on route-4. The VP9 decoder feeds it
 records on the west edge, and it hands warp candidates to the AV1 encode core
 on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-The block is not signed off. Every measured figure in this document comes
-from run route-2, the last routed layout, or from run full-2, the whole
-sign-off run on that layout (Second routed layout and whole sign-off run).
-The release run's figures will replace them. What is still open or not yet
-measured is listed at the end.
+The block is signed off on layout route-4, whose sign-off run full-4
+passed every check (Clean-checkout sign-off, in the run records). Figures
+measured on route-4 or full-4 say so. The pin positions, the port slacks and
+record and candidate port slacks below were read on the earlier layout
+route-2 and are marked with it; route-4 was placed and routed again after an
+RTL change, so its west and east pin positions differ and must be read from
+its own abstract. What is still open or not yet measured is listed at
+the end.
 
 Outline and pins
 ----------------
@@ -74,7 +77,7 @@ Keep-out
 The north-east corner of the core holds a keep-out of 24 x 24 um at x
 146.208 to 170.208 and y 118.560 to 142.560. It is a hard placement blockage
 and a routing blockage on M1 to M7, and no strap below M8 crosses it. On
-route-2 it holds no cell, row or M1 to M7 shape (``make check-floorplan``).
+route-4 it holds no cell, row or M1 to M7 shape (``make check-floorplan``).
 The block's M8 and M9 straps run over it.
 
 Note that the abstract obstructs M1 to M9 over the whole die, and the
@@ -109,7 +112,7 @@ Signals route on M1 to M7 only, and M8 and M9 carry supply alone.
 Static drop
 ~~~~~~~~~~~
 
-The chip allows the block 3% of static drop on each rail. Run full-2
+The chip allows the block 3% of static drop on each rail. Run full-4
 measured the drop below with each rail fed ideally at its M9 pins and with
 the power of the workload test at TT (64.5 mW, of which 52.6 mW is in the
 macros). The percentages are of a 0.7 V supply.
@@ -117,8 +120,8 @@ macros). The percentages are of a 0.7 V supply.
 ====== ================ ======================================= ======
 rail   drop             worst point                             run
 ====== ================ ======================================= ======
-VDD    1.60%, 11.2 mV   u_out_buffer0 macro, (143.284, 19.104)  full-2
-VSS    1.50%, 10.5 mV   u_out_buffer0 macro, (143.284, 18.720)  full-2
+VDD    1.60%, 11.2 mV   u_out_buffer0 macro, (143.284, 19.104)  full-4
+VSS    1.50%, 10.5 mV   u_out_buffer0 macro, (143.284, 18.720)  full-4
 ====== ================ ======================================= ======
 
 This is the last measured figure, and the release run's figure will replace
@@ -132,11 +135,11 @@ Clocks
 
 =========== ========================= ==================== ======================= ===========
 clock       period                    relation             mean arrival,           pin cap,
-                                                           SS / TT / FF (full-2)   SS (route-2)
+                                                           SS / TT / FF (full-4)   SS (route-2)
 =========== ========================= ==================== ======================= ===========
-core_clk    909 ps (1.1 GHz at SS),                        263.0 / 198.6 / 163.7   15.6 fF
+core_clk    909 ps (1.1 GHz at SS),                        252.0 / 190.0 / 156.4   15.6 fF
             10 ns in mode shift                            ps
-ring_clk    10 ns (100 MHz)           asynchronous to      84.9 / 63.8 / 51.9 ps   5.0 fF
+ring_clk    10 ns (100 MHz)           asynchronous to      86.7 / 65.3 / 53.1 ps   5.0 fF
                                       core_clk
 =========== ========================= ==================== ======================= ===========
 
@@ -147,9 +150,9 @@ balanced.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
 clocks in both modes, 5% early and late derate on cells and nets, and 10% on
-the macros. On full-2, ``core_clk`` skew was 62.4 ps, the registers on
-port paths lay within 21.3 ps of the mean (limit 45.45 ps, 5% of the
-period), and the worst clock pin slew at TT was 56.0 ps (limit 60 ps).
+the macros. On full-4, ``core_clk`` skew was 63.8 ps, the registers on
+port paths lay within 29.2 ps of the mean (limit 45.45 ps, 5% of the
+period), and the worst clock pin slew at TT was 32.9 ps (limit 60 ps).
 
 Both clocks must run while either reset is held, since the minimum reset
 lengths count their edges.
@@ -296,7 +299,7 @@ path                                          corner       slack         run
 worst input setup, rec_tvalid to rec_tready   SS           +8.7 ps       full-2
 worst output setup, rec_tready                SS           +254.0 ps     full-2
 worst output hold, cand_data[12]              FF           +60.6 ps      full-2
-worst hold of any path                        FF           +3.9 ps       full-2
+worst hold of any path                        FF           +5.3 ps       full-4
 ============================================= ============ ============= ======
 
 The record input path is the block's worst setup path and leaves no room
@@ -314,21 +317,21 @@ shifted in.
 =================================== ========== ======== ==================
 chains                              clock      length   scan_out shows
 =================================== ========== ======== ==================
-0, 2, 4, 6, 8, 10, 12               core_clk   540      the bit shifted in
-1, 3, 5, 7, 9, 11, 13               core_clk   541      its inverse
+2, 5, 8, 11, 13                     core_clk   530      the bit shifted in
+0, 1, 3, 4, 6, 7, 9, 10, 12         core_clk   529      its inverse
 14                                  ring_clk   103      its inverse
 15                                  ring_clk   104      the bit shifted in
 =================================== ========== ======== ==================
 
 The lengths are those of ``make check-floorplan`` and ``make
-check-scan-shift`` on route-2, and the latter shifted all 16 chains through
+check-scan-shift`` on route-4, and the latter shifted all 16 chains through
 the final netlist at 10 ns.
 
 The chains shift with ``scan_en`` high and both clocks at 10 ns (100 MHz),
-the period of mode shift. A full load takes 541 cycles. ``scan_en`` also
+the period of mode shift. A full load takes 530 cycles. ``scan_en`` also
 drives the test enable of every clock gate and holds every gate open during
-shift. Mode shift closed on full-2 with hold slack of +21.3 ps at SS and
-+3.9 ps at FF.
+shift. Mode shift closed on full-4 with hold slack of +14.8 ps at SS and
++5.3 ps at FF.
 
 For functional operation ``scan_en`` must be held low and ``scan_in[15:0]``
 held low. Mode func fixes both by case analysis and times no path from
@@ -362,9 +365,13 @@ mfr_FF.lib           timing model                                     FF (0.77 V
 ==================== ================================================ ==================
 
 There is no timing model at TT and none for mode shift. Chip timing at TT or
-in shift therefore needs the netlist and the parasitics. The views in hand were
-written from route-2's layout and will be written again from the release
-layout.
+in shift therefore needs the netlist and the parasitics. The views were
+written from route-4's layout by ``make signoff``. Read back under a
+chip-level wrapper with the block's port budgets, the SS model gave 40 to 48
+ps more slack than the block's own timing on the record and candidate input
+arcs, setup and hold alike, and 11 to 15 ps less on output setup (24 to 29
+ps and about 6 ps at FF). The cause is not known, so chip timing of these
+ports should use the netlist and the parasitics rather than the models.
 
 These figures are estimates:
 
@@ -375,34 +382,21 @@ These figures are estimates:
   and are the same at both corners
 
 The GDS holds the macros as empty cells, since the kit has no layout of
-them, and DRC and LVS read them as their LEF pins. On full-2 the DRC deck ran on
+them, and DRC and LVS read them as their LEF pins. On full-4 the DRC deck ran on
 54 of the die's 270 windows, and LVS traced metal and vias to the cell pins
 without extracting devices, since the kit has no LVS deck.
 
 Open items
 ----------
 
-Run full-2 passed 25 checks and failed three, and each miss stands in the
-project's pending list.
-
-- The ``rtl`` check leaves 466 of 8,071 registers unproved against the
-  RTL. A fix for this can change the netlist and the layout.
-- The ``electrical`` check finds five pins over the 200 ps slew limit
-  (worst 215.1 ps), all on one net.
-- The ``gatesim`` check failed on a bench fault and passed on the same
-  layout once the bench was fixed (``signoff run --only bench,gatesim``).
-- Five routed solver stages lie above the stage-slack bar, and the pipeline
-  may be regrouped. The latency from bank read to first beat was 14 cycles
-  on route-2 and can change. The encode core should rely only on the limit
-  of 34 cycles.
-
-Not yet measured on a release layout, since none has been built:
-
-- the west and east pin positions, the static drop, the power, the port
-  slacks and the views, all of which are route-2's or full-2's here
-- a whole ``make signoff`` from a clean checkout, and a sign-off run with
-  the release bars
-- any timing of the block in the chip, with its views or flat, and any
-  comparison of the timing models against flat timing
-- the drop with the chip's own supply network in place of ideal sources at
-  the M9 pins
+- The timing models disagree with the block's own timing by up to 48 ps on
+  the port arcs, as given under Views.
+- The latency from bank read to first beat is 13 cycles on route-4 (it was
+  14 before the solver was regrouped). The encode core should rely only on
+  the limit of 34 cycles.
+- The port slacks and the west and east pin positions in this document
+  are route-2's, not yet read again on route-4.
+- The release run with the release bars has not been made.
+- No timing of the block in the chip, with its views or flat, has been
+  made, and the drop has not been measured with the chip's own supply
+  network in place of ideal sources at the M9 pins.
