@@ -8,8 +8,8 @@ on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-The block is signed off on layout route-4, whose sign-off run full-4
-passed every check (Clean-checkout sign-off, in the run records). Figures
+The block is signed off on layout route-4 (release 1.0), whose sign-off
+run full-4 and release run rel-1 passed every check (Clean-checkout sign-off, in the run records). Figures
 measured on route-4 or full-4 say so. The pin positions, the port slacks and
 record and candidate port slacks below were read on the earlier layout
 route-2 and are marked with it; route-4 was placed and routed again after an
@@ -396,7 +396,6 @@ Open items
   the limit of 34 cycles.
 - The port slacks and the west and east pin positions in this document
   are route-2's, not yet read again on route-4.
-- The release run with the release bars has not been made.
 - No timing of the block in the chip, with its views or flat, has been
   made, and the drop has not been measured with the chip's own supply
   network in place of ideal sources at the M9 pins.

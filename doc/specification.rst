@@ -652,6 +652,9 @@ area of 24,945.1 um2. A later change to the RTL needs a reason from a
 report, a review finding or a failing test. The outline is a fixed setting
 of the floorplan from then on, so later changes are placed in the same core.
 
+Release 1.0 is the layout built by ``make signoff`` from commit 764e13b,
+with the RTL and latency described here; its release sign-off run passed.
+
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:
 

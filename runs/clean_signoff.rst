@@ -160,3 +160,17 @@ and the SS model 40 to 48 ps above the block's slack on the input arcs
 Not checked: the release bars (``signoff run --release``) were not run on
 route-4, and the DRC deck ran on 54 of the die's 270 windows, as sign-off
 draws them.
+
+Release run rel-1
+-----------------
+
+``signoff run signoff/mfr.toml --release`` on route-4, in the same
+checkout at commit 764e13b, compared the recorded figures with
+runs/signoff.csv and applied the release bars::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mfr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clean checkout has no locked limits beside it, so the lock check was
+not applicable there; ``signoff lock`` in the project's own checkout passed
+(``LOCK PASS``). Route-4 is release 1.0.

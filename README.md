@@ -12,11 +12,12 @@ slow corner (SS, 0.63 V, 100 C), with seven SRAM macros.
 The routed layout of run route-4, M2 to M7 (scripts/gds_picture.py on the
 GDS). runs/place.png shows the placed cells of run place-6 coloured by unit.
 
-The design is **signed off** at level `mfr`: sign-off run full-4 on
-layout route-4 ended `SIGNOFF PASS mfr: 27 passed`, with no pending item,
-and every project check passed on the routed database with each broken
-twin rejected (runs/clean_signoff.rst). The release run with the release
-bars (`signoff run --release`) has not been made yet.
+**Release 1.0** is layout route-4, built by `make signoff` from commit
+764e13b. The design is **signed off** at level `mfr`: sign-off run full-4
+ended `SIGNOFF PASS mfr: 27 passed` with no pending item, every project
+check passed on the routed database with each broken twin rejected, and
+the release run rel-1 (`signoff run --release`) ended `SIGNOFF PASS mfr:
+28 passed` (runs/clean_signoff.rst).
 
 ## Targets and results
 
@@ -68,7 +69,6 @@ Closed:
 - the repair round on a routed database, which starts on every class that sign-off judges.
 
 Open:
-- the release run (`signoff run --release`) and release 1.0;
 - the timing models read 40 to 48 ps more slack than the block on the input arcs at SS (runs/clean_signoff.rst), cause not found;
 - the stage reports of the route and repair stages count fillers in their cell count and utilization (a report fault; sign-off's figures are used).
 
