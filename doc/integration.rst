@@ -12,9 +12,7 @@ The block is signed off on layout route-4 (release 1.0), whose sign-off
 run full-4 and release run rel-1 passed every check (Clean-checkout sign-off, in the run records). Figures
 measured on route-4 or full-4 say so. The pin positions, the port slacks and
 record and candidate port slacks below were read on the earlier layout
-route-2 and are marked with it; route-4 was placed and routed again after an
-RTL change, so its west and east pin positions differ and must be read from
-its own abstract. What is still open or not yet measured is listed at
+route-2 and are marked with it. What is still open or not yet measured is listed at
 the end.
 
 Outline and pins
@@ -23,8 +21,9 @@ Outline and pins
 The die is 172.368 x 144.720 um, and coordinates below are in um from its
 south-west corner with the block in R0. The core is inset 2.16 um on every
 side. Signal pins are on the west, east and south edges, and none are on the
-north edge. The pin shapes of the abstract agree exactly with the routed
-database of route-2 (334 signal pins, VDD and VSS).
+north edge. The spans below were read from route-2's routed database and
+its abstract (334 signal pins, VDD and VSS), and route-4's abstract gives
+the same spans on every edge.
 
 ====== ===== ================================= ====================== ====== ===============
 edge   layer ports                             span (um)              pitch  pin (um)
@@ -394,8 +393,8 @@ Open items
 - The latency from bank read to first beat is 13 cycles on route-4 (it was
   14 before the solver was regrouped). The encode core should rely only on
   the limit of 34 cycles.
-- The port slacks and the west and east pin positions in this document
-  are route-2's, not yet read again on route-4.
+- The port slacks in this document are route-2's, not yet read again on
+  route-4.
 - No timing of the block in the chip, with its views or flat, has been
   made, and the drop has not been measured with the chip's own supply
   network in place of ideal sources at the M9 pins.
