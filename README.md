@@ -120,7 +120,7 @@ unconnected supply pin; the floorplan check (`make check-floorplan`) and
 its deliberate failure on a copy with a macro and a wire in the keep-out
 (`make check-floorplan-broken`); `signoff run --early` on the placed
 database; and the project's checks (`make checks`) on the placed
-database. It took 20 minutes on a clean checkout with an empty HOME (commit c8e426c).
+database. It took 20 to 21 minutes on clean checkouts with an empty HOME (commits c8e426c and d9672e0).
 
 ## Repository
 
