@@ -285,8 +285,18 @@ views: $(FINAL)/final.gds
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_SS.log flow/views_timing.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_FF.log flow/views_timing.tcl
 	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(VIEWS)/timing_shift.log flow/views_timing.tcl
-	VIEWS_DIR=$(VIEWS) openroad -exit -no_init -log $(VIEWS)/read_lef.log flow/views_lef.tcl
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/read_lef.log flow/views_lef.tcl
 	for code in SS FF; do VIEWS_DIR=$(VIEWS) VIEW_CODE=$$code sta -exit -no_init flow/views_check.tcl > $(VIEWS)/check_$$code.log 2>&1 || { cat $(VIEWS)/check_$$code.log; exit 1; }; done
+	$(MAKE) --no-print-directory check-abstract-broken
+
+# the abstract with M1 to M7 obstructed over the whole die again, keep-out
+# included, as the tool writes it
+.PHONY: check-abstract-broken
+check-abstract-broken:
+	@mkdir -p $(CHECKS)
+	awk '/^  SIZE/ {size = $$2 " " $$4} {print} /^    LAYER M[1-7] ;$$/ {print "     RECT  0 0 " size " ;"}' \
+	  $(VIEWS)/mfr.lef > $(CHECKS)/broken_abstract.lef
+	$(call must_fail,abstract check,VIEWS_DIR=$(VIEWS) VIEWS_LEF=$(CHECKS)/broken_abstract.lef $(OPENROAD) -log $(CHECKS)/read_lef_broken.log flow/views_lef.tcl,$(CHECKS)/read_lef_broken.log)
 
 # the whole design from the committed files to GDS, then the sign-off
 # command and the project's checks on the final layout with their broken

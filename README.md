@@ -95,7 +95,10 @@ script of its own for clock slew.
 final layout: the GDS, the LEF abstract, the netlist with and without
 supplies, the routed parasitics, the SDC of each mode and the timing models
 at SS and FF in mode func, one corner a session. It reads the abstract back
-into OpenROAD and each model into OpenSTA, where the model's slacks on five
+into OpenROAD, where the keep-out and its channels to the north and east die
+edges must be free of obstruction on every layer except the M8 and M9 straps
+(a copy that obstructs them must fail, `make check-abstract-broken`), and
+each model into OpenSTA, where the model's slacks on five
 record and candidate ports are printed beside the block's own. On route-4
 the SS model read 40 to 48 ps more slack than the block on the record and candidate input arcs, setup and hold alike, and 11 to 15 ps less on output setup (24 to 29 ps and 6 ps at FF); the cause is not found, so chip timing of
 these ports should use the netlist and parasitics. doc/integration.rst
