@@ -70,17 +70,70 @@ x (um)              ports, west to east
 113.964 to 137.100  scan_in[7], scan_out[7] up to scan_in[13], scan_out[13]
 =================== ========================================================
 
-Keep-out
-~~~~~~~~
+Keep-out and monitor
+~~~~~~~~~~~~~~~~~~~~
 
 The north-east corner of the core holds a keep-out of 24 x 24 um at x
-146.208 to 170.208 and y 118.560 to 142.560. It is a hard placement blockage
-and a routing blockage on M1 to M7, and no strap below M8 crosses it. On
-route-4 it holds no cell, row or M1 to M7 shape (``make check-floorplan``).
-The block's M8 and M9 straps run over it.
+146.208 to 170.208 and y 118.560 to 142.560, where the chip places and wires
+its thermal and process monitor. It is a hard placement blockage and a
+routing blockage on M1 to M7, and no strap below M8 crosses it. On route-4
+it holds no cell, row or M1 to M7 shape (``make check-floorplan``). The
+block's M8 and M9 straps run over it.
 
-Note that the abstract obstructs M1 to M9 over the whole die, and the
-keep-out does not show in it as free area.
+The abstract leaves the keep-out free, together with two channels through
+the core margin that join it to the north and east die edges. The areas
+below were read from route-4's database. No cell, pin, signal wire or
+supply shape of the block lies in them on M1 to M7, and route-4's GDS holds
+no metal, via or cell shape there below M8.
+
+========= ==================== ==================== ==============================
+area      x (um)               y (um)               free in the abstract
+========= ==================== ==================== ==============================
+keep-out  146.208 to 170.208   118.560 to 142.560   M1 to M7, Vt layers, M8 and M9
+                                                    off the straps
+north     146.208 to 172.368   142.560 to 144.720   M1 to M8, Vt layers, M9 off
+channel                                             the straps
+east      170.208 to 172.368   118.560 to 144.720   M1 to M9, Vt layers
+channel
+========= ==================== ==================== ==============================
+
+The two channels share the die's north-east corner, and each is 2.16 um
+wide, the width of the core margin. The rest of the die is obstructed on M1
+to M9 and on the Vt layers. Wires leave northward on the vertical layers
+(M1, M3, M5, M7) and eastward on the horizontal ones (M2, M4, M6). The
+block's cells end at the west edge of the keep-out, with M1 and M2 shapes
+within 0.03 um of it, and no shape of the block below M8 comes closer than
+0.54 um to its south edge, so the monitor must keep the kit's spacing to
+both edges. A placer treats the block's whole outline as taken, so the
+monitor is placed at fixed coordinates inside the keep-out.
+
+The monitor takes its supply from the M8 straps that cross the keep-out
+from its west edge. They are part of the block's grid, which the chip feeds
+through the M9 pins, and the abstract shows them as obstruction, not as
+pins.
+
+====== ===== ==================== ====================== ==========
+layer  net   y (um)               x in keep-out (um)     width (um)
+====== ===== ==================== ====================== ==========
+M8     VSS   122.160 to 123.760   146.208 to 166.960     1.6
+M8     VDD   125.360 to 126.960   146.208 to 170.160     1.6
+M8     VSS   132.960 to 134.560   146.208 to 166.960     1.6
+M8     VDD   136.160 to 137.760   146.208 to 170.160     1.6
+====== ===== ==================== ====================== ==========
+
+Five M9 straps, which are VDD and VSS pins of the block, cross the keep-out
+and the north channel to the north die edge: VDD at x = 146.96, 157.76 and
+168.56 um and VSS at x = 154.56 and 165.36 um (left edges, 1.6 um wide).
+They meet the M8 straps of their own net through the block's V8 arrays.
+
+A supply connection is a V7 via from the strap down to an M7 shape of the
+chip, with the cuts inside the strap's 1.6 um and inside the keep-out, and
+further vias down to the monitor's supply pins. A router does not connect
+to an obstruction, so these vias are added by coordinates as special
+wiring of VDD or VSS, and only the chip's DRC and LVS with ``mfr.gds`` see
+them. The block's own grid joins M7 to M8 in the same way, under 0.544 um
+M7 straps. The monitor's current adds to the block's static drop given
+below.
 
 Supplies
 --------
@@ -348,7 +401,8 @@ file                 contents                                         corner and
 ==================== ================================================ ==================
 mfr.gds              layout stream of the final layout
 mfr.lef              abstract: signal pins, VDD and VSS on M9,
-                     obstruction on M1 to M9 over the whole die
+                     obstruction on M1 to M9 and the Vt layers
+                     except the keep-out and its channels
 mfr.v                netlist without supplies
 mfr_power.v          netlist with supplies
 mfr.spef             routed parasitics                                the kit's one
@@ -371,6 +425,13 @@ ps more slack than the block's own timing on the record and candidate input
 arcs, setup and hold alike, and 11 to 15 ps less on output setup (24 to 29
 ps and about 6 ps at FF). The cause is not known, so chip timing of these
 ports should use the netlist and the parasitics rather than the models.
+
+Read back into OpenROAD, the abstract must hold the layout's 336 pins and
+leave the keep-out and its channels free as given under Keep-out and
+monitor, and a copy with M1 to M7 obstructed over the whole die must fail
+(``make check-abstract-broken``). The abstract with this opening was
+written from route-4's routed database by the views step alone, after
+``make signoff`` had written the earlier one.
 
 These figures are estimates:
 
@@ -395,6 +456,10 @@ Open items
   the limit of 34 cycles.
 - The port slacks in this document are route-2's, not yet read again on
   route-4.
+- No monitor has been placed and wired in the keep-out against the
+  abstract. The opening is checked only by reading the abstract back in
+  ``make views``, and no V7 connection to the M8 straps has been run
+  through the kit's DRC.
 - No timing of the block in the chip, with its views or flat, has been
   made, and the drop has not been measured with the chip's own supply
   network in place of ideal sources at the M9 pins.
