@@ -275,19 +275,44 @@ checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken 
 	check-reset-x-broken check-scan-shift-broken
 
 # hand-off views from the final layout: abstract, netlists and parasitics in
-# one session, then each timing corner and mode in a session of its own
-.PHONY: views
+# one session, then each timing corner and mode in a session of its own; the
+# committed views name the last commit of the layout's inputs, which a commit
+# of the views themselves leaves unchanged
+.PHONY: views check-models-broken
 VIEWS := $(CURDIR)/build/views
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- rtl constraints flow scripts Makefile | cut -c1-12)
+VIEW_RUNS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds
-	@mkdir -p $(VIEWS)
+	@test -n "$(LAYOUT_COMMIT)" || { echo "views: no commit found for the layout's inputs"; exit 1; }
+	@mkdir -p $(VIEWS)/work
 	cp $(FINAL)/final.gds $(VIEWS)/mfr.gds
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_SS.log flow/views_timing.tcl
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) -log $(VIEWS)/timing_FF.log flow/views_timing.tcl
-	VIEWS_DIR=$(VIEWS) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(VIEWS)/timing_shift.log flow/views_timing.tcl
+	sed -i '1i # mfr abstract, written by flow/views.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)' $(VIEWS)/mfr.lef
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/read_lef.log flow/views_lef.tcl
-	for code in SS FF; do VIEWS_DIR=$(VIEWS) VIEW_CODE=$$code sta -exit -no_init flow/views_check.tcl > $(VIEWS)/check_$$code.log 2>&1 || { cat $(VIEWS)/check_$$code.log; exit 1; }; done
-	$(MAKE) --no-print-directory check-abstract-broken
+	for run in $(VIEW_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; corner=$${corner%%:*}; code=$${run##*:}; \
+	  VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(OPENROAD) -log $(VIEWS)/timing_$${mode}_$$code.log flow/views_timing.tcl || exit 1; \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CODE=$$code \
+	    VIEW_HEADER="written by flow/views_timing.tcl and flow/views_model.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)" \
+	    tclsh flow/views_model.tcl > $(VIEWS)/model_$${mode}_$$code.log 2>&1 || { cat $(VIEWS)/model_$${mode}_$$code.log; exit 1; }; \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CODE=$$code \
+	    sta -exit -no_init flow/views_check.tcl > $(VIEWS)/check_$${mode}_$$code.log 2>&1 || { cat $(VIEWS)/check_$${mode}_$$code.log; exit 1; }; \
+	  sed -n '/^views check/p' $(VIEWS)/check_$${mode}_$$code.log; \
+	done
+	for mode in func shift; do \
+	  { echo "# mfr constraints of mode $$mode as its timing models were written, without input drivers, at SS;"; \
+	    echo "# written by flow/views_timing.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)"; \
+	    cat $(VIEWS)/work/mfr_$${mode}_SS.sdc; } > $(VIEWS)/mfr_$$mode.sdc; \
+	done
+	$(MAKE) --no-print-directory check-abstract-broken check-models-broken
+
+# the SS model of mode func with one setup arc 10 ps late
+check-models-broken:
+	@mkdir -p $(CHECKS)
+	perl -pe 'if (/pin\("rec_tvalid"\)/) {$$p = 1} if ($$p && /setup_rising/) {$$s = 1} if ($$s && !$$d && s/values\("([-0-9.]+)"\)/sprintf("values(\"%.5f\")", $$1 + 10)/e) {$$d = 1}' \
+	  $(VIEWS)/mfr_func_SS_max.lib > $(CHECKS)/broken_model.lib
+	$(call must_fail,model check,VIEWS_DIR=$(VIEWS) VIEW_MODE=func VIEW_CODE=SS VIEW_LIBS="$(CHECKS)/broken_model.lib $(VIEWS)/mfr_func_SS_min.lib" sta -exit -no_init flow/views_check.tcl > $(CHECKS)/model_broken.log 2>&1,$(CHECKS)/model_broken.log)
 
 # the abstract with M1 to M7 obstructed over the whole die again, keep-out
 # included, as the tool writes it

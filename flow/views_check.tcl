@@ -1,59 +1,166 @@
-# the timing model read back into a chip-level session, with the block's
-# port budgets applied at the model's pins; its slacks are printed beside the
-# block's own at the same corner
+# the timing models read back as a chip would read them, a max and a min
+# library under a wrapper, with the external arrivals and delays that the
+# block saw at every port; each port's slack at the model, by side and edge,
+# must equal the block's own within the tolerance
 set views $::env(VIEWS_DIR)
-set code $::env(VIEW_CODE)
+set name mfr_$::env(VIEW_MODE)_$::env(VIEW_CODE)
+set figures_file $views/work/block_$::env(VIEW_MODE)_$::env(VIEW_CODE).txt
+set max_lib $views/${name}_max.lib
+set min_lib $views/${name}_min.lib
+if {[info exists ::env(VIEW_LIBS)]} {
+  lassign $::env(VIEW_LIBS) max_lib min_lib
+}
+set tolerance 3.0
 
-read_liberty $views/mfr_$code.lib
-set wrapper [open $views/check_$code.v w]
-puts $wrapper "module chip (core_clk, rec_tvalid, rec_tlast, rec_tready, cand_ready, cand_valid);
-  input core_clk, rec_tvalid, rec_tlast, cand_ready;
-  output rec_tready, cand_valid;
-  mfr u_mfr (.core_clk(core_clk), .rec_tvalid(rec_tvalid), .rec_tlast(rec_tlast),
-    .rec_tready(rec_tready), .cand_ready(cand_ready), .cand_valid(cand_valid));
-endmodule"
-close $wrapper
-read_verilog $views/check_$code.v
+set inputs {}
+set outputs {}
+set clocks {}
+set source [open $figures_file]
+foreach line [split [read $source] \n] {
+  switch -regexp -matchvar field -- $line {
+    {^input (\S+) (\S+) (max|min) (rise|fall) (\S+) \S+ (\S+)$} {
+      lassign $field - port clock side rf external slack
+      dict set inputs $port $clock $side $rf [list $external $slack]
+    }
+    {^output (\S+) (\S+) (max|min) (rise|fall) \S+ (\S+) (\S+)$} {
+      lassign $field - port clock side rf external slack
+      dict set outputs $port $clock $side $rf [list $external $slack]
+    }
+    {^clock (\S+) (\S+) (\S+) (\S+) (\S+)$} {
+      lassign $field - clock port period setup hold
+      dict set clocks $clock [list $port $period $setup $hold]
+    }
+    {^(arrival|insertion) } - {^$} {}
+    default {
+      puts "FAIL  views check: unread line in $figures_file: $line"
+      exit 1
+    }
+  }
+}
+close $source
+if {![dict size $inputs] || ![dict size $outputs] || ![dict size $clocks]} {
+  puts "FAIL  views check: $figures_file holds no input, output or clock figures"
+  exit 1
+}
+
+read_liberty -max $max_lib
+read_liberty -min $min_lib
+
+# wrapper, with the model's own ports
+set source [open $max_lib]
+set text [read $source]
+close $source
+set widths {}
+foreach {- type from to} [regexp -all -inline {type \("(\S+)"\) \{[^\}]*?bit_from : (\d+);\s*bit_to : (\d+);} $text] {
+  dict set widths $type "\[$from:$to\]"
+}
+set declarations {}
+set names {}
+foreach {- kind port direction} [regexp -all -inline {\n    (pin|bus)\("([^"\[]+)"\) \{\s*(?:bus_type : \S+;\s*)?direction : (\S+);} $text] {
+  set range [expr {$kind eq "bus" ? "[dict get $widths $port] " : ""}]
+  lappend declarations "  $direction $range$port;"
+  lappend names $port
+}
+set model [open $views/work/check_$name.v w]
+puts $model "module chip ([join $names {, }]);\n[join $declarations \n]\n  mfr u_mfr ([join [lmap port $names {string cat .$port ($port)}] {, }]);\nendmodule"
+close $model
+read_verilog $views/work/check_$name.v
 link_design chip
 
-set block {}
-set figures [open $views/block_$code.txt]
-foreach line [split [read $figures] \n] {
-  if {[regexp {^mean_arrival core_clk (\S+)} $line -> mean]} continue
-  if {[regexp {^slack (\S+) (max|min) (\S+)} $line -> port side slack]} {
-    dict set block $port,$side $slack
-  }
+# the block's clocks, and its external arrivals and delays port by port
+dict for {clock values} $clocks {
+  lassign $values port period setup hold
+  create_clock -name $clock -period $period [get_ports $port]
+  set_clock_uncertainty -setup $setup [get_clocks $clock]
+  set_clock_uncertainty -hold $hold [get_clocks $clock]
 }
-close $figures
-if {![info exists mean] || [dict size $block] != 10} {
-  error "views check: $views/block_$code.txt is incomplete"
-}
-
-# budgets as in the block's SDC, from the block's mean arrival
-create_clock -name core_clk -period 909 [get_ports core_clk]
-# the model's clock arcs carry the block's insertion delay
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 27 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-set_input_delay -clock core_clk -max [expr {$mean + 410}] [get_ports {rec_tvalid rec_tlast}]
-set_input_delay -clock core_clk -min $mean [get_ports {rec_tvalid rec_tlast}]
-set_input_delay -clock core_clk -max [expr {$mean + 320}] [get_ports cand_ready]
-set_input_delay -clock core_clk -min $mean [get_ports cand_ready]
-set_output_delay -clock core_clk -max [expr {410 - $mean}] [get_ports rec_tready]
-set_output_delay -clock core_clk -min [expr {-$mean}] [get_ports rec_tready]
-set_output_delay -clock core_clk -max [expr {320 - $mean}] [get_ports cand_valid]
-set_output_delay -clock core_clk -min [expr {-$mean}] [get_ports cand_valid]
-set_load 10 [get_ports {rec_tready cand_valid}]
 
-foreach {port top} {rec_tvalid rec_tvalid rec_tlast rec_tlast cand_ready cand_ready rec_tready rec_tready cand_valid cand_valid} {
-  foreach side {max min} {
-    set path [lindex [find_timing_paths -through [get_ports $top] -path_delay $side -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "views check: no $side path through $top in the $code model"
+# each port's budget is against one clock, and the block bounds its own
+# crossings, so the wrapper times no port path from one clock to the other
+foreach from [dict keys $clocks] {
+  foreach to [dict keys $clocks] {
+    if {$from ne $to} {
+      set_false_path -from [get_clocks $from] -to [get_clocks $to]
     }
-    set model [get_property $path slack]
-    set own [dict get $block $port,$side]
-    puts [format "%-12s %s  model %+8.2f ps  block %+8.2f ps  difference %+6.2f ps" \
-      $port [expr {$side eq "max" ? "setup" : "hold "}] $model $own [expr {$model - $own}]]
   }
+}
+foreach {kind table} [list input $inputs output $outputs] {
+  dict for {port by_clock} $table {
+    set add {}
+    dict for {clock by_side} $by_clock {
+      dict for {side by_rf} $by_side {
+        dict for {rf values} $by_rf {
+          set_${kind}_delay -clock $clock -$side -$rf {*}$add [lindex $values 0] [get_ports $port]
+        }
+      }
+      set add -add_delay
+    }
+  }
+}
+set source [open $views/work/$name.sdc]
+set sdc_lines [split [read $source] \n]
+close $source
+foreach line $sdc_lines {
+  if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]} $line -> load port] && [dict exists [dict merge $inputs $outputs] $port]} {
+    set_load $load [get_ports $port]
+  }
+}
+
+# comparison
+set compared 0
+set worst 0.0
+set misses {}
+foreach {kind table} [list input $inputs output $outputs] {
+  dict for {port by_clock} $table {
+    set pin [get_ports $port]
+    dict for {clock by_side} $by_clock {
+      dict for {side by_rf} $by_side {
+        dict for {rf values} $by_rf {
+          if {$kind eq "input"} {
+            set end [lindex [find_timing_paths -${rf}_from $pin -to [get_clocks $clock] -path_delay $side] 0]
+          } else {
+            set end [lindex [find_timing_paths -from [get_clocks $clock] -${rf}_to $pin -path_delay $side] 0]
+          }
+          set own [lindex $values 1]
+          if {$end eq ""} {
+            lappend misses "$port $clock $side $rf: no path at the model, block $own ps"
+            continue
+          }
+          set slack [expr {[$end slack] * 1e12}]
+          set difference [expr {$slack - $own}]
+          incr compared
+          if {abs($difference) > abs($worst)} {
+            set worst $difference
+          }
+          if {abs($difference) > $tolerance} {
+            lappend misses [format "%s %s %s %s: model %+.2f ps, block %+.2f ps, difference %+.2f ps" \
+              $port $clock $side $rf $slack $own $difference]
+          }
+        }
+      }
+    }
+  }
+}
+
+puts [format "views check %s: %d arcs compared, worst difference %+.2f ps, tolerance %.1f ps" \
+  $name $compared $worst $tolerance]
+foreach port {rec_tvalid rec_tready cand_ready cand_valid ring_in_valid ring_out_valid scan_en scan_in[0] scan_out[0] scan_in[14] scan_out[14]} {
+  foreach {kind table} [list input $inputs output $outputs] {
+    if {![dict exists $table $port]} continue
+    dict for {clock by_side} [dict get $table $port] {
+      foreach side {max min} {
+        if {![dict exists $by_side $side]} continue
+        set own [tcl::mathfunc::min {*}[lmap values [dict values [dict get $by_side $side]] {lindex $values 1}]]
+        puts [format "  %-14s %-8s %s  block worst %+8.2f ps" $port $clock [expr {$side eq "max" ? "setup" : "hold "}] $own]
+      }
+    }
+  }
+}
+foreach miss $misses {
+  puts "FAIL  $miss"
+}
+if {[llength $misses]} {
+  puts "FAIL  views check $name: [llength $misses] arcs differ by more than $tolerance ps"
+  exit 1
 }
