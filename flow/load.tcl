@@ -29,7 +29,7 @@ proc load_stage {odb {parasitics {}}} {
 }
 
 # standard-cell and macro area, their share of the core less the keep-out,
-# and the number of standard cells
+# and the number of standard cells, fillers left out
 proc area_figures {} {
   global keepout_size
   set block [ord::get_db_block]
@@ -42,7 +42,7 @@ proc area_figures {} {
     set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $size}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + $size}]
       incr count
     }
