@@ -58,14 +58,14 @@ reason = "four-phase request and acknowledge of the configuration and status tra
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset, asserted and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.u_sync.stage1_q"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous ring reset, asserted and released through its own synchronizer"
 
 [[crossing]]
