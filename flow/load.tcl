@@ -241,6 +241,12 @@ proc scan_timing {} {
   set_input_delay {*}$outside 0 $core_inputs
   set outside [at_mean_arrival ring_clk]
   set_input_delay {*}$outside 0 [get_ports {scan_in[14] scan_in[15]}]
+
+  # the crossing constraints cut hold from core_clk to ring_clk, so scan_en
+  # also gets its earliest arrival against ring_clk, for hold repair on the
+  # scan muxes of chains 14 and 15. A late edge here would add a 909 ps
+  # crossing bound into every core register, which mode shift does not have
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 }
 
 # clock pin slew
