@@ -332,6 +332,12 @@ drives the test enable of every clock gate and holds every gate open during
 shift. Mode shift closed on full-4 with hold slack of +14.8 ps at SS and
 +5.3 ps at FF.
 
+In mode shift ``scan_en`` is timed like the chain ports, with 4 ns from the
+mean clock arrival and 0 ns for hold, against each clock into the scan
+multiplexers and clock-gate test enables of that clock. Its buffer tree
+adds 121 to 676 ps at SS on route-4 (run record "scan_en timed in mode
+shift").
+
 For functional operation ``scan_en`` must be held low and ``scan_in[15:0]``
 held low. Mode func fixes both by case analysis and times no path from
 them. ``scan_out`` has only a bound of one core period in mode
