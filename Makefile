@@ -323,15 +323,16 @@ check-abstract-broken:
 	  $(VIEWS)/mfr.lef > $(CHECKS)/broken_abstract.lef
 	$(call must_fail,abstract check,VIEWS_DIR=$(VIEWS) VIEWS_LEF=$(CHECKS)/broken_abstract.lef $(OPENROAD) -log $(CHECKS)/read_lef_broken.log flow/views_lef.tcl,$(CHECKS)/read_lef_broken.log)
 
-# the whole design from the committed files to GDS, then the sign-off
-# command and the project's checks on the final layout with their broken
-# twins; every part runs, and the target fails if any of them fails
+# the whole design from the committed files to GDS, its views, then the
+# sign-off command, which compares the committed views with the new ones,
+# and the project's checks on the final layout with their broken twins;
+# every part runs, and the target fails if any of them fails
 .PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/mfr
 signoff: final
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
-	$(MAKE) views || status=1; \
 	exit $$status
 

@@ -58,6 +58,18 @@ foreach port [all_inputs] {
     foreach side {max min} {
       foreach rf {rise fall} {
         set end [lindex [find_timing_paths -${rf}_from $port -to $clock -path_delay $side] 0]
+        if {$end ne "" && ![$end is_check]} {
+          # a port with a budget against each clock (scan_en in mode shift):
+          # the worst path may come from the other clock under a bound, so
+          # the worst check among all the port's paths is taken instead
+          set end {}
+          foreach candidate [find_timing_paths -${rf}_from $port -to $clock -path_delay $side \
+              -group_path_count 100000 -endpoint_path_count 4] {
+            if {[$candidate is_check] && ($end eq "" || [$candidate slack] < [$end slack])} {
+              set end $candidate
+            }
+          }
+        }
         if {$end eq "" || ![$end is_check]} {
           continue
         }
