@@ -276,12 +276,12 @@ checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken 
 
 # hand-off views from the final layout: abstract, netlists and parasitics in
 # one session, then each timing corner and mode in a session of its own; the
-# committed views name the last commit of the layout's inputs, which a commit
-# of the views themselves leaves unchanged
+# committed views name the last commit of the layout's sources, the view
+# scripts left out, which a commit of the views themselves leaves unchanged
 .PHONY: views check-models-broken
 VIEWS := $(CURDIR)/build/views
-LAYOUT_COMMIT = $(shell git log -1 --format=%H -- rtl constraints flow scripts Makefile | cut -c1-12)
-VIEW_RUNS := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- rtl constraints flow scripts Makefile ':(exclude)flow/views*.tcl' | cut -c1-12)
+VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds
 	@test -n "$(LAYOUT_COMMIT)" || { echo "views: no commit found for the layout's inputs"; exit 1; }
 	@mkdir -p $(VIEWS)/work

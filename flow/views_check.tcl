@@ -110,6 +110,7 @@ foreach line $sdc_lines {
 # comparison
 set compared 0
 set worst 0.0
+set groups {}
 set misses {}
 foreach {kind table} [list input $inputs output $outputs] {
   dict for {port by_clock} $table {
@@ -130,6 +131,13 @@ foreach {kind table} [list input $inputs output $outputs] {
           set slack [expr {[$end slack] * 1e12}]
           set difference [expr {$slack - $own}]
           incr compared
+          set group "[regsub {\[\d+\]$} $port {}] $clock"
+          if {[dict exists $groups $group $side]} {
+            lassign [dict get $groups $group $side] count worst_own worst_model
+            dict set groups $group $side [list [incr count] [expr {min($own, $worst_own)}] [expr {min($slack, $worst_model)}]]
+          } else {
+            dict set groups $group $side [list 1 $own $slack]
+          }
           if {abs($difference) > abs($worst)} {
             set worst $difference
           }
@@ -145,16 +153,14 @@ foreach {kind table} [list input $inputs output $outputs] {
 
 puts [format "views check %s: %d arcs compared, worst difference %+.2f ps, tolerance %.1f ps" \
   $name $compared $worst $tolerance]
-foreach port {rec_tvalid rec_tready cand_ready cand_valid ring_in_valid ring_out_valid scan_en scan_in[0] scan_out[0] scan_in[14] scan_out[14]} {
-  foreach {kind table} [list input $inputs output $outputs] {
-    if {![dict exists $table $port]} continue
-    dict for {clock by_side} [dict get $table $port] {
-      foreach side {max min} {
-        if {![dict exists $by_side $side]} continue
-        set own [tcl::mathfunc::min {*}[lmap values [dict values [dict get $by_side $side]] {lindex $values 1}]]
-        puts [format "  %-14s %-8s %s  block worst %+8.2f ps" $port $clock [expr {$side eq "max" ? "setup" : "hold "}] $own]
-      }
-    }
+
+# worst slack of each port group, block and model
+foreach group [lsort [dict keys $groups]] {
+  foreach side {max min} {
+    if {![dict exists $groups $group $side]} continue
+    lassign [dict get $groups $group $side] count own model
+    puts [format "  %-22s %s  block %+9.2f ps  model %+9.2f ps  %4d arcs" $group \
+      [expr {$side eq "max" ? "setup" : "hold "}] $own $model $count]
   }
 }
 foreach miss $misses {

@@ -2,7 +2,7 @@ source $::env(PROJECT_ROOT)/flow/settings.tcl
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typical TT fast FF} $corner]
 set name mfr_${mode}_$code
 
 # one corner a session: with several loaded, the fast view took the slow
