@@ -276,11 +276,15 @@ checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken 
 
 # hand-off views from the final layout: abstract, netlists and parasitics in
 # one session, then each timing corner and mode in a session of its own; the
-# committed views name the last commit of the layout's sources, the view
-# scripts left out, which a commit of the views themselves leaves unchanged
+# committed views name the last commit of the stages' inputs, which a commit
+# of the views or of their scripts leaves unchanged
 .PHONY: views check-models-broken
 VIEWS := $(CURDIR)/build/views
-LAYOUT_COMMIT = $(shell git log -1 --format=%H -- rtl constraints flow scripts Makefile ':(exclude)flow/views*.tcl' | cut -c1-12)
+LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan.tcl flow/pdn.tcl \
+	flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/check_place.tcl flow/flow_checks.tcl \
+	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl scripts/count_cells.tcl \
+	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)
 VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds
 	@test -n "$(LAYOUT_COMMIT)" || { echo "views: no commit found for the layout's inputs"; exit 1; }

@@ -5,8 +5,10 @@ The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
 added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
-changed the design or its flow, and B1 a finding of the bench. The last column names the test or run that
-covers the row; a row whose test does not exist yet says so.
+changed the design or its flow, B1 a finding of the bench, and H1 to H3
+findings on the hand-off views and constraints of release 1.0. The last
+column names the test or run that covers the row; a row whose test does not
+exist yet says so.
 
 Findings
 --------
@@ -238,3 +240,41 @@ Findings
      - The repair round gives every register on an upper tree level a
        clock buffer of its own, and starts on a clock driver over 60 ps.
      - sign-off ``clocks`` on route-4 (worst clock pin 32.9 ps at TT)
+   * - H1
+     - Under a chip-level wrapper the SS timing model of route-4 read 40 to
+       48 ps more slack than the block on the record and candidate input
+       arcs and 11 to 15 ps less on output setup. The wrapper counted the
+       budgets from the plain mean clock arrival, while the block counts
+       them from a reference register's late or early arrival (21.8 ps
+       away at SS). The model writer set the derates aside, and it kept one
+       late clock-to-output table, which a chip reads for hold as well.
+     - serious
+     - The views session measures every port's derated setup and hold arc
+       and its late and early clock-to-output, and writes them into a max
+       and a min library of each mode and corner. The check applies the
+       block's own external arrivals and compares every port within 3 ps.
+     - ``make views`` on route-5 (every arc of both modes at SS and FF
+       within 3 ps), ``make check-models-broken``; run record "Timing
+       models against the block on route-4"
+   * - H2
+     - The abstract obstructed M1 to M9 over the whole die, so the chip
+       could neither place its monitor in the 24 x 24 um keep-out nor
+       reach it.
+     - moderate
+     - The abstract leaves the keep-out free on M1 to M7 and the Vt
+       layers, with channels to the north and east die edges through the
+       core margin, and obstructs M8 and M9 only over the straps there.
+     - read-back in ``make views`` on route-5, ``make
+       check-abstract-broken``
+   * - H3
+     - Both modes held ``scan_en`` constant, so its buffer tree to 7,624
+       scan multiplexers and clock-gate test enables was timed in neither
+       mode, and its shift budget constrained nothing. The flow's hold
+       repair never saw the 207 ring-clock scan multiplexers.
+     - moderate
+     - Mode shift leaves ``scan_en`` free, with its 4 ns budget against
+       each clock and one shift period on the paths from one clock's budget
+       into the other clock's registers. The flow gives ``scan_en`` an
+       earliest arrival against ``ring_clk`` too.
+     - sign-off run full-5, mode shift at every corner; run record
+       "scan_en timed in mode shift"

@@ -341,21 +341,37 @@ capture ``rec_tready`` with 410 ps of wire, logic and setup. The encode core
 must deliver ``cand_ready`` within 320 ps and capture the candidate beat
 with 320 ps. In mode shift every port has 4000 ps.
 
-The block's sign-off drove every input with BUFx4_ASAP7_75t_L and loaded
+The block's sign-off drives every input with BUFx4_ASAP7_75t_L and loads
 every output with 10 fF. The timing models leave the driving cell out, and
 chip timing adds its own drivers.
 
-============================================= ============ ============= ======
-path                                          corner       slack         run
-============================================= ============ ============= ======
-worst input setup, rec_tvalid to rec_tready   SS           +8.7 ps       full-2
-worst output setup, rec_tready                SS           +254.0 ps     full-2
-worst output hold, cand_data[12]              FF           +60.6 ps      full-2
-worst hold of any path                        FF           +5.3 ps       full-4
-============================================= ============ ============= ======
+The worst slack of each port group in mode func is given below, read by
+``make views`` on route-5 with the block's budgets, the routed parasitics
+and no input driver, as the timing models see the ports. The models give
+the same figures within 0.01 ps. Setup is at the port group's clock period
+and hold at the same edge.
 
-The record input path is the block's worst setup path and leaves no room
-for a decoder arrival later than 410 ps.
+=============== ====== ========== ========== ========== ========== ========== ========== ==========
+ports           dir    clock      setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
+=============== ====== ========== ========== ========== ========== ========== ========== ==========
+rec_tvalid      in     core_clk   +86.1      +195.8     +253.7     +77.2      +47.8      +28.5
+rec_tdata       in     core_clk   +157.0     +269.0     +326.3     +73.1      +42.4      +21.8
+rec_tlast       in     core_clk   +203.6     +287.4     +331.3     +87.3      +50.3      +27.0
+rec_tuser       in     core_clk   +224.3     +303.0     +343.9     +74.6      +46.4      +23.9
+rec_tready      out    core_clk   +244.3     +307.2     +341.3     +189.4     +135.0     +104.8
+cand_ready      in     core_clk   +77.9      +198.5     +264.9     +62.5      +38.0      +24.5
+cand_valid      out    core_clk   +304.1     +380.7     +426.4     +212.5     +146.8     +109.9
+cand_data       out    core_clk   +295.6     +367.1     +407.4     +140.8     +97.3      +73.8
+cand_last       out    core_clk   +359.7     +417.0     +450.5     +171.4     +119.2     +90.0
+ring_in_valid   in     ring_clk   +5517.2    +5643.6    +5715.9    +46.3      +31.6      +21.8
+ring_in_data    in     ring_clk   +5632.4    +5738.8    +5794.2    +31.1      +17.8      +9.8
+ring_out_valid  out    ring_clk   +5810.6    +5860.2    +5889.6    +133.3     +90.0      +64.7
+ring_out_data   out    ring_clk   +5748.2    +5818.4    +5859.2    +140.5     +94.7      +67.9
+=============== ====== ========== ========== ========== ========== ========== ========== ==========
+
+All figures are in ps. ``cand_ready`` and ``rec_tvalid`` are the tightest
+inputs at SS. A port's slack is the block's own margin and does not widen
+the neighbour's budget.
 
 Scan
 ----
@@ -399,45 +415,65 @@ func and is not a functional output.
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout. The timing
-views are written one corner a session.
+``make views`` writes the hand-off views from the final layout into
+build/views/, one timing corner and mode a session. The abstract, the
+timing models and the SDC of each mode are also committed in views/, and
+the sign-off run compares them with the ones just built. Each committed
+view names its generator and the commit of the layout's sources in its
+first line (in the Liberty files, the library's comment).
 
-==================== ================================================ ==================
-file                 contents                                         corner and mode
-==================== ================================================ ==================
-mfr.gds              layout stream of the final layout
-mfr.lef              abstract: signal pins, VDD and VSS on M9,
-                     obstruction on M1 to M9 and the Vt layers
-                     except the keep-out and its channels
-mfr.v                netlist without supplies
-mfr_power.v          netlist with supplies
-mfr.spef             routed parasitics                                the kit's one
+====================== ============================================== =====================
+file                   contents                                       corner and mode
+====================== ============================================== =====================
+mfr.gds                layout stream of the final layout
+mfr.lef                abstract: signal pins, VDD and VSS on M9,
+                       obstruction on M1 to M9 and the Vt layers
+                       except the keep-out and its channels
+mfr.v, mfr_power.v     netlist without and with supplies
+mfr.spef               routed parasitics                              the kit's one
                                                                       extraction corner,
                                                                       for every corner
-mfr_func_SS.sdc,     constraints of mode func, with the reference     SS, FF
-mfr_func_FF.sdc      registers resolved, without driving cells
-mfr_shift_SS.sdc     constraints of mode shift                        SS
-mfr_SS.lib           timing model                                     SS (0.63 V, 100 C),
-                                                                      mode func
-mfr_FF.lib           timing model                                     FF (0.77 V, 0 C),
-                                                                      mode func
-==================== ================================================ ==================
+mfr_func.sdc,          constraints of each mode as the models were    SS
+mfr_shift.sdc          written, reference registers resolved, no
+                       input driver
+mfr_func_SS_max.lib,   timing model of mode func, a max and a min     SS (0.63 V, 100 C)
+mfr_func_SS_min.lib    library
+mfr_func_TT_max.lib,   as above                                       TT
+mfr_func_TT_min.lib
+mfr_func_FF_max.lib,   as above                                       FF (0.77 V, 0 C)
+mfr_func_FF_min.lib
+mfr_shift_SS_max.lib,  timing model of mode shift                     SS
+mfr_shift_SS_min.lib
+mfr_shift_FF_max.lib,  as above                                       FF
+mfr_shift_FF_min.lib
+====================== ============================================== =====================
 
-There is no timing model at TT and none for mode shift. Chip timing at TT or
-in shift therefore needs the netlist and the parasitics. The views were
-written from route-4's layout by ``make signoff``. Read back under a
-chip-level wrapper with the block's port budgets, the SS model gave 40 to 48
-ps more slack than the block's own timing on the record and candidate input
-arcs, setup and hold alike, and 11 to 15 ps less on output setup (24 to 29
-ps and about 6 ps at FF). The cause is not known, so chip timing of these
-ports should use the netlist and the parasitics rather than the models.
+A chip reads each pair as the max and min library of one corner (in
+OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). The max library
+holds the setup checks and the late clock-to-output, and the min library
+the hold checks and the early clock-to-output. Both already contain the
+block's 5% derate on cells and wires and 10% on the macros, so the chip must
+not derate the instance again. The clock-tree arcs give the earliest and
+latest insertion to the block's registers. The resets' setup arcs are the
+nominal figures of the model writer, because the block bounds those paths
+with 909 ps instead of a budget, and ``scan_out`` in mode func carries
+its clock-to-output but no budget.
+
+``make views`` reads every model back under a chip-level wrapper that
+applies the block's own external arrivals and delays, port by port. On
+route-5 every arc of both modes (948 in func, 1,084 in shift) agreed with
+the block's own timing within 0.01 ps at SS, TT and FF, against a tolerance
+of 3 ps, and a copy with one setup arc 10 ps late failed as it must (``make
+check-models-broken``). The comparison shows that the block's figures reach
+the chip's timer intact, not that another timer reads the block the same
+way, and at other output loads than 10 fF the clock-to-output follows the
+model writer's nominal slope (run record "Timing models against the block
+on route-4").
 
 Read back into OpenROAD, the abstract must hold the layout's 336 pins and
 leave the keep-out and its channels free as given under Keep-out and
 monitor, and a copy with M1 to M7 obstructed over the whole die must fail
-(``make check-abstract-broken``). The abstract with this opening was
-written from route-4's routed database by the views step alone, after
-``make signoff`` had written the earlier one.
+(``make check-abstract-broken``).
 
 These figures are estimates:
 
@@ -455,13 +491,9 @@ without extracting devices, since the kit has no LVS deck.
 Open items
 ----------
 
-- The timing models disagree with the block's own timing by up to 48 ps on
-  the port arcs, as given under Views.
-- The latency from bank read to first beat is 13 cycles on route-4 (it was
-  14 before the solver was regrouped). The encode core should rely only on
-  the limit of 34 cycles.
-- The port slacks in this document are route-2's, not yet read again on
-  route-4.
+- The latency from bank read to first beat is 13 cycles (it was 14 before
+  the solver was regrouped). The encode core should rely only on the limit
+  of 34 cycles.
 - No monitor has been placed and wired in the keep-out against the
   abstract. The opening is checked only by reading the abstract back in
   ``make views``, and no V7 connection to the M8 straps has been run
