@@ -77,3 +77,17 @@ reason = "the committed set stays unchanged from the request until the acknowled
 scheme = "qualified"
 from = ["u_ring_node.snapshot"]
 reason = "the status snapshot stays unchanged from the request until the acknowledge returns, and the ring domain loads it only on its synchronized request"
+
+# hand-off views: the committed abstract, constraints and timing models
+# equal the ones that make views writes from the final layout
+[[rebuilt]]
+committed = "views/mfr.lef"
+built = "build/views/mfr.lef"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
