@@ -26,6 +26,21 @@ set ::timing_view 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 write_sdc -no_timestamp $views/work/$name.sdc
 
+# write_sdc lists the macros' derates in an order that changes from run to
+# run, so they are sorted for a file that repeats
+set source [open $views/work/$name.sdc]
+set lines [split [read -nonewline $source] \n]
+close $source
+set pattern {^set_timing_derate .*get_lib_cells}
+set first [lsearch -regexp $lines $pattern]
+if {$first >= 0} {
+  set derates [lsort [lsearch -all -inline -regexp $lines $pattern]]
+  set lines [linsert [lsearch -all -inline -not -regexp $lines $pattern] $first {*}$derates]
+}
+set target [open $views/work/$name.sdc w]
+puts $target [join $lines \n]
+close $target
+
 # the model writer sets the derates aside and keeps only the late
 # clock-to-output, so its arcs are nominal; the block's own derated figures
 # replace them below, and the early clock-to-output goes to a min library
