@@ -296,31 +296,34 @@ module mfr
 
   // memories
   sram_2p_128x64 u_field_buffer (
-    .clk   (core_clk),
-    .wen   (fb_wen),
-    .waddr (fb_waddr),
-    .wdata (fb_wdata),
-    .ren   (fb_ren),
-    .raddr (fb_raddr),
-    .rdata (fb_rdata)
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .wen     (fb_wen),
+    .waddr   (fb_waddr),
+    .wdata   (fb_wdata),
+    .ren     (fb_ren),
+    .raddr   (fb_raddr),
+    .rdata   (fb_rdata)
   );
 
   sram_sp_256x64 u_above_row0 (
-    .clk   (core_clk),
-    .ce    (ab_ce[0]),
-    .we    (ab_we[0]),
-    .addr  (ab_addr[0]),
-    .wdata (ab_wdata[0]),
-    .rdata (ab_rdata_raw[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (ab_ce[0]),
+    .we      (ab_we[0]),
+    .addr    (ab_addr[0]),
+    .wdata   (ab_wdata[0]),
+    .rdata   (ab_rdata_raw[0])
   );
 
   sram_sp_256x64 u_above_row1 (
-    .clk   (core_clk),
-    .ce    (ab_ce[1]),
-    .we    (ab_we[1]),
-    .addr  (ab_addr[1]),
-    .wdata (ab_wdata[1]),
-    .rdata (ab_rdata_raw[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (ab_ce[1]),
+    .we      (ab_we[1]),
+    .addr    (ab_addr[1]),
+    .wdata   (ab_wdata[1]),
+    .rdata   (ab_rdata_raw[1])
   );
 
   assign ab_rdata[0] = field_word_t'(ab_rdata_raw[0]);
@@ -337,44 +340,48 @@ module mfr
   assign bank_read[1] = ps_ren && ps_rbank;
 
   sram_sp_64x256 u_psum_bank0 (
-    .clk   (core_clk),
-    .ce    (bank_write[0] || bank_read[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_write[0] ? ps_waddr : ps_raddr),
-    .wdata (ps_wdata),
-    .rdata (bank_rdata[0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_write[0] || bank_read[0]),
+    .we      (bank_write[0]),
+    .addr    (bank_write[0] ? ps_waddr : ps_raddr),
+    .wdata   (ps_wdata),
+    .rdata   (bank_rdata[0])
   );
 
   sram_sp_64x256 u_psum_bank1 (
-    .clk   (core_clk),
-    .ce    (bank_write[1] || bank_read[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_write[1] ? ps_waddr : ps_raddr),
-    .wdata (ps_wdata),
-    .rdata (bank_rdata[1])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .ce      (bank_write[1] || bank_read[1]),
+    .we      (bank_write[1]),
+    .addr    (bank_write[1] ? ps_waddr : ps_raddr),
+    .wdata   (ps_wdata),
+    .rdata   (bank_rdata[1])
   );
 
   assign ps_rdata[0] = psum_word_t'(bank_rdata[0]);
   assign ps_rdata[1] = psum_word_t'(bank_rdata[1]);
 
   sram_2p_128x64 u_out_buffer0 (
-    .clk   (core_clk),
-    .wen   (ob_wen),
-    .waddr (ob_waddr),
-    .wdata (ob_wdata[63:0]),
-    .ren   (ob_ren),
-    .raddr (ob_raddr),
-    .rdata (ob_rdata[63:0])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .wen     (ob_wen),
+    .waddr   (ob_waddr),
+    .wdata   (ob_wdata[63:0]),
+    .ren     (ob_ren),
+    .raddr   (ob_raddr),
+    .rdata   (ob_rdata[63:0])
   );
 
   sram_2p_128x64 u_out_buffer1 (
-    .clk   (core_clk),
-    .wen   (ob_wen),
-    .waddr (ob_waddr),
-    .wdata (ob_wdata[127:64]),
-    .ren   (ob_ren),
-    .raddr (ob_raddr),
-    .rdata (ob_rdata[127:64])
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .wen     (ob_wen),
+    .waddr   (ob_waddr),
+    .wdata   (ob_wdata[127:64]),
+    .ren     (ob_ren),
+    .raddr   (ob_raddr),
+    .rdata   (ob_rdata[127:64])
   );
 
   // scan chains are stitched in the layout

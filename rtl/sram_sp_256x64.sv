@@ -1,5 +1,6 @@
 module sram_sp_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -7,13 +8,35 @@ module sram_sp_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  // macro clock, open only in a cycle with an access
+  logic macro_clk;
+
+  clock_gate u_gate (
     .clk     (clk),
+    .en      (ce),
+    .test_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  // lost access check
+  // the macro clock records the edge count at every edge that it passes, so
+  // an access whose edge was gated leaves an old count; these registers drive
+  // nothing and synthesis removes them
+  logic [3:0] edges;
+  logic [3:0] macro_edge;
+
+  always_ff @(posedge clk) edges <= edges + 4'd1;
+  always_ff @(posedge macro_clk) macro_edge <= edges;
+
+  gate_open : assert property (@(posedge clk) $past(ce) |-> (macro_edge == edges - 4'd1));
 
 endmodule

@@ -12,12 +12,16 @@ module access_count (
   input logic       out_write,
   input logic       out_read,
   input logic       in_reset,
-  input logic [5:0] gate_enable
+  input logic [5:0] gate_enable,
+  input logic [9:0] macro_clocks
 );
 
   localparam int MACROS = 7;
   localparam string MACRO_NAMES [MACROS] = '{"u_field_buffer", "u_above_row0", "u_above_row1",
     "u_psum_bank0", "u_psum_bank1", "u_out_buffer0", "u_out_buffer1"};
+  localparam string CLOCK_NAMES [10] = '{"u_field_buffer wclk", "u_field_buffer rclk",
+    "u_above_row0 clk", "u_above_row1 clk", "u_psum_bank0 clk", "u_psum_bank1 clk",
+    "u_out_buffer0 wclk", "u_out_buffer0 rclk", "u_out_buffer1 wclk", "u_out_buffer1 rclk"};
   localparam string GATE_NAMES [6] = '{"u_solver.u_clock_gate", "u_accumulator.u_gate",
     "u_gatherer.u_fill_gate", "u_gatherer.u_hold_gate", "u_gatherer.u_row_gate", "u_gatherer.u_scan_gate"};
 
@@ -28,6 +32,7 @@ module access_count (
   longint writes [MACROS];
   longint either [MACROS];
   longint enabled [6];
+  longint macro_edges [10];
 
   logic [MACROS-1:0] read_now;
   logic [MACROS-1:0] write_now;
@@ -46,6 +51,16 @@ module access_count (
     end
     for (int g = 0; g < 6; g++) begin
       enabled[g] = 0;
+    end
+    for (int c = 0; c < 10; c++) begin
+      macro_edges[c] = 0;
+    end
+  end
+
+  // edges that each gated macro clock pin receives
+  for (genvar c = 0; c < 10; c++) begin : edge_counters
+    always @(posedge macro_clocks[c]) begin
+      macro_edges[c] <= macro_edges[c] + 1;
     end
   end
 
@@ -72,6 +87,9 @@ module access_count (
     for (int g = 0; g < 6; g++) begin
       $display("ACCESS gate %s enabled %0d of %0d", GATE_NAMES[g], enabled[g], cycles);
     end
+    for (int c = 0; c < 10; c++) begin
+      $display("ACCESS macro clock %s edges %0d of %0d", CLOCK_NAMES[c], macro_edges[c], cycles);
+    end
   end
 
 endmodule
@@ -89,5 +107,8 @@ bind mfr access_count u_access_count (
   .out_read     (ob_ren),
   .in_reset     (core_rst_hs),
   .gate_enable  ({u_gatherer.u_scan_gate.en, u_gatherer.u_row_gate.en, u_gatherer.u_hold_gate.en,
-                  u_gatherer.u_fill_gate.en, u_accumulator.u_gate.en, u_solver.u_clock_gate.en})
+                  u_gatherer.u_fill_gate.en, u_accumulator.u_gate.en, u_solver.u_clock_gate.en}),
+  .macro_clocks ({u_out_buffer1.read_clk, u_out_buffer1.write_clk, u_out_buffer0.read_clk, u_out_buffer0.write_clk,
+                  u_psum_bank1.macro_clk, u_psum_bank0.macro_clk, u_above_row1.macro_clk, u_above_row0.macro_clk,
+                  u_field_buffer.read_clk, u_field_buffer.write_clk})
 );

@@ -46,23 +46,25 @@ module output_packer_tb;
   );
 
   sram_2p_128x64 u_out_buffer0 (
-    .clk   (clk),
-    .wen   (ob_wen),
-    .waddr (ob_waddr),
-    .wdata (ob_wdata[63:0]),
-    .ren   (ob_ren),
-    .raddr (ob_raddr),
-    .rdata (ob_rdata[63:0])
+    .clk     (clk),
+    .scan_en (1'b0),
+    .wen     (ob_wen),
+    .waddr   (ob_waddr),
+    .wdata   (ob_wdata[63:0]),
+    .ren     (ob_ren),
+    .raddr   (ob_raddr),
+    .rdata   (ob_rdata[63:0])
   );
 
   sram_2p_128x64 u_out_buffer1 (
-    .clk   (clk),
-    .wen   (ob_wen),
-    .waddr (ob_waddr),
-    .wdata (ob_wdata[127:64]),
-    .ren   (ob_ren),
-    .raddr (ob_raddr),
-    .rdata (ob_rdata[127:64])
+    .clk     (clk),
+    .scan_en (1'b0),
+    .wen     (ob_wen),
+    .waddr   (ob_waddr),
+    .wdata   (ob_wdata[127:64]),
+    .ren     (ob_ren),
+    .raddr   (ob_raddr),
+    .rdata   (ob_rdata[127:64])
   );
 
   // expected beats, built field by field from the candidate output tables

@@ -65,13 +65,14 @@ module record_unpacker_tb;
   );
 
   sram_2p_128x64 u_field_buffer (
-    .clk   (clk),
-    .wen   (fb_wen),
-    .waddr (fb_waddr),
-    .wdata (fb_wdata),
-    .ren   (fb_ren),
-    .raddr (fb_raddr),
-    .rdata (fb_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .wen     (fb_wen),
+    .waddr   (fb_waddr),
+    .wdata   (fb_wdata),
+    .ren     (fb_ren),
+    .raddr   (fb_raddr),
+    .rdata   (fb_rdata)
   );
 
   typedef struct {

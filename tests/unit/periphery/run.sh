@@ -25,11 +25,11 @@ bench() {
   fi
 }
 
-bench record_unpacker_tb rtl/mfr_pkg.sv rtl/record_unpacker.sv rtl/sram_2p_128x64.sv \
-  models/fakeregfile_128x64.v tests/unit/periphery/record_unpacker_tb.sv
+bench record_unpacker_tb rtl/mfr_pkg.sv rtl/record_unpacker.sv rtl/sram_2p_128x64.sv rtl/clock_gate.sv \
+  tests/unit/gather/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.v tests/unit/periphery/record_unpacker_tb.sv
 
-bench output_packer_tb rtl/mfr_pkg.sv rtl/output_packer.sv rtl/sram_2p_128x64.sv \
-  models/fakeregfile_128x64.v tests/unit/periphery/output_packer_tb.sv
+bench output_packer_tb rtl/mfr_pkg.sv rtl/output_packer.sv rtl/sram_2p_128x64.sv rtl/clock_gate.sv \
+  tests/unit/gather/ICGx1_ASAP7_75t_L.sv models/fakeregfile_128x64.v tests/unit/periphery/output_packer_tb.sv
 
 bench config_ring_node_tb rtl/sync_cell.sv rtl/reset_sync.sv rtl/config_ring_node.sv \
   tests/unit/periphery/config_ring_node_tb.sv
