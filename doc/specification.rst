@@ -520,6 +520,14 @@ gatherer's band sets. A gate's enable is the group's activity or its
 domain's reset, so a gate is open while reset is active and every gated
 register sees it.
 
+Every macro clock pin has a gate of its own, opened by its port's enable
+(``ce`` of a single-port macro, ``wen`` for ``wclk`` and ``ren`` for
+``rclk`` of a register file), ten gates in all. A macro takes no clock
+edge in a cycle without an access. Each gate is placed beside its macro
+pin and is clocked from the register tree through the macro's clock
+buffer, which is tapped so that the macro pin, through the gate, is
+clocked 50 ps ahead of the registers' mean arrival at the slow corner.
+
 Resets
 ------
 

@@ -30,21 +30,37 @@ Memory wrappers
 =================== ======================================= ====================
 wrapper             ports                                   macro
 =================== ======================================= ====================
-sram_sp_256x64      clk, ce, we, addr[7:0], wdata[63:0],    fakeram_256x64
+sram_sp_256x64      clk, scan_en, ce, we, addr[7:0],        fakeram_256x64
+                    wdata[63:0], rdata[63:0]
+sram_sp_64x256      clk, scan_en, ce, we, addr[5:0],        fakeram7_64x256
+                    wdata[255:0], rdata[255:0]
+sram_2p_128x64      clk, scan_en, wen, waddr[6:0],          fakeregfile_128x64
+                    wdata[63:0], ren, raddr[6:0],
                     rdata[63:0]
-sram_sp_64x256      clk, ce, we, addr[5:0], wdata[255:0],   fakeram7_64x256
-                    rdata[255:0]
-sram_2p_128x64      clk, wen, waddr[6:0], wdata[63:0],      fakeregfile_128x64
-                    ren, raddr[6:0], rdata[63:0]
 =================== ======================================= ====================
 
 Reads are synchronous: ``rdata`` is valid in the cycle after the edge that
 samples ``ce`` (or ``ren``) and the address, and holds until the next access.
 A single-port write cycle also reads, so ``rdata`` then shows the word's old
 value, which the design never uses. The two-port wrapper writes all 64 bits
-(mask all ones) and both its clocks are ``clk``; a read of the address
-written at the same edge is not allowed, and ``rdata`` holds while ``ren``
-is low.
+(mask all ones). A read of the address written at the same edge is not
+allowed, and ``rdata`` holds while ``ren`` is low.
+
+Each macro clock pin is driven by a ``clock_gate`` of its own, with ``en``
+= the enable of its port (``ce``, or ``wen`` for ``wclk`` and ``ren`` for
+``rclk``) and ``test_en`` = ``scan_en``, so the macro sees a clock edge
+only in a cycle that accesses it. The macro models act only on an enabled
+edge, so the ports behave as with an ungated clock. An assertion on each
+gated pin fails when an access finds no edge on that pin.
+
+=================== ================ ====================== ===============
+wrapper             gate             enable                 macro pin
+=================== ================ ====================== ===============
+sram_sp_256x64      u_gate           ce                     clk
+sram_sp_64x256      u_gate           ce                     clk
+sram_2p_128x64      u_write_gate     wen                    wclk
+sram_2p_128x64      u_read_gate      ren                    rclk
+=================== ================ ====================== ===============
 
 record_unpacker
 ---------------

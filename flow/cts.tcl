@@ -67,19 +67,47 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# macro clock pins
+# macro clock gates
 # the tree builder gives macros a tree of their own, out of step with the
-# registers, so their clock pins leave the net for the build and join the
-# register tree after it
+# registers, so the clock pins of the gates in front of the macros leave the
+# net for the build and join the register tree after it
 set clock_net [[$block findBTerm core_clk] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    error "macro [$inst getName] is clocked without its gate"
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_gates [list [[$load getInst] getName] $iterm $load]
+      break
+    }
   }
 }
-foreach iterm $macro_clock_pins {
-  $iterm disconnect
+foreach gate $macro_gates {
+  [lindex $gate 1] disconnect
+}
+
+# gates beside their macro pins
+# global placement draws a gate towards the driver of its enable, up to
+# 18 um from the pin that it clocks, so each gate is moved to its pin,
+# outside the macro, and legalized with the tree's buffers. An ICGx1 drives
+# the 25 fF macro pin at 232 ps of slew and 149 ps of delay at SS, so the
+# gates take the largest size (52 ps of slew and of delay)
+set macro_gate_cell ICGx5_ASAP7_75t_L
+foreach gate $macro_gates {
+  lassign $gate name gate_pin macro_pin
+  replace_cell [[$gate_pin getInst] getName] $macro_gate_cell
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set box [[$macro_pin getInst] getBBox]
+  set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
+  set inst [$gate_pin getInst]
+  $inst setLocation [expr {$pin_x + $side * 1500}] $pin_y
+  $inst setPlacementStatus PLACED
 }
 
 # clock tree
@@ -89,19 +117,26 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
 # macros on the register tree
-# each macro's buffer sits beside its clock pins and taps the ungated tree
-# at one of the nets whose drivers lie nearest; of those, the tap that
-# clocks the macro latest within macro_clock_lead ahead of the registers'
-# mean is kept, so that the macro's inputs need few hold buffers and its
-# paths keep ample setup slack
+# each macro's buffer sits beside its gates and taps the ungated tree at one
+# of the nets whose drivers lie nearest; of those, the tap that clocks the
+# macro, through its gate, latest within macro_clock_lead ahead of the
+# registers' mean is kept, so that the macro's inputs need few hold buffers
+# and its paths keep ample setup slack
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival core_clk slow] - $macro_clock_lead}]
 set taps [tree_taps $clock_net]
-set macro_insts [lsort -unique [lmap iterm $macro_clock_pins {[$iterm getInst] getName}]]
+set macro_insts [lsort -unique [lmap gate $macro_gates {lindex $gate 0}]]
 foreach name $macro_insts {
-  set inst [$block findInst $name]
-  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  set pins {}
+  set clock_pins {}
+  foreach gate $macro_gates {
+    lassign $gate macro gate_pin macro_pin
+    if {$macro eq $name} {
+      lappend pins $gate_pin
+      lappend clock_pins [get_pins $name/[[$macro_pin getMTerm] getName]]
+    }
+  }
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set near {}
   foreach {net x y} $taps {
@@ -109,12 +144,11 @@ foreach name $macro_insts {
   }
   set near [lrange [lsort -real -index 0 $near] 0 [expr {$macro_clock_taps - 1}]]
   set buffer [buffer_clock_pins $pins [lindex $near 0 1] [string map {/ _} $name]]
-  set clock_pin [get_pins $name/[[[lindex $pins 0] getMTerm] getName]]
   set choice {}
   foreach candidate $near {
     [$buffer findITerm A] connect [lindex $candidate 1]
     estimate_parasitics -placement
-    set latency [get_property $clock_pin arrival_max_rise]
+    set latency [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
     set score [expr {$latency <= $target ? $target - $latency : 1000 + $latency - $target}]
     if {![llength $choice] || $score < [lindex $choice 0]} {
       set choice [list $score [lindex $candidate 1] $latency]
