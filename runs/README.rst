@@ -33,6 +33,9 @@ route-3   place-7, slew repair,  GDS        61,527    +27.9    0        +5.2    
           repair round (e)
 route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
           in the round (f)
+gplace-1  macro clock gates      placement  58,485    +15.4    0        -12.7      -         -     7,855
+gcts-2    gplace-1, ICGx5 macro  clock tree 63,319    +11.1    0        +4.8       -         -     -
+          gates beside the pins
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
@@ -53,8 +56,10 @@ Records of the runs that decided something are in this folder:
 (route-2 and full-2), ``repair_round.rst`` (findings on copies of route-2)
 ``clean_signoff.rst`` (place-7, route-3, route-4, full-3, full-4 and the release run rel-1),
 ``scan_en_shift.rst`` (the ``scan_en`` tree timed in mode shift on
-route-4) and ``power_analysis.rst`` (full-4's power by group, macro and
-clock gate duty, and the hold buffers of route-4's scan chains). The placed layout picture of place-6 is
+route-4), ``power_analysis.rst`` (full-4's power by group, macro and
+clock gate duty, and the hold buffers of route-4's scan chains) and
+``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
+clocks). The placed layout picture of place-6 is
 ``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
 and the routed one of route-4 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main

@@ -77,6 +77,11 @@ foreach gate $gates {
 
 # worst enable path and the gates' own checks at both corners
 set enables [get_pins -of_objects [get_cells [lmap gate $gates {[lindex $gate 0] getName}]] -filter "lib_pin_name == ENA"]
+foreach {scene side} {slow max slow min fast max fast min} {
+  set path [lindex [find_timing_paths -to $enables -path_delay $side -scenes $scene] 0]
+  puts [format "enables %s %s: worst slack %.1f ps at %s" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
 report_checks -path_delay max -scenes slow -to $enables -format full_clock_expanded
 report_checks -path_delay min -scenes fast -to $enables -format full_clock_expanded
 report_check_types -clock_gating_setup -clock_gating_hold
