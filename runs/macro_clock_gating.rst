@@ -177,6 +177,14 @@ cells after the clock-tree stage                           63,319
 setup / hold WNS after the stage, ps                       +11.1 / +4.8
 ======================================= ================== ==============
 
+``make final`` then started on gcts-2. Its global route had no overflow
+(16.22% usage, 372,050 um of wire), and after the route's repair (377 hold
+buffers, one clock driver resized for 99.4 ps of slew, none of them a macro
+gate) the stage read::
+
+    7_global: setup_wns_slow_ps -22.3, setup_tns_slow_ps -695.6, hold_wns_fast_ps -5.5, ...
+    7_global_repair: setup_wns_slow_ps 6.2, setup_tns_slow_ps 0.0, hold_wns_slow_ps 24.0, hold_wns_fast_ps 0.9, placed_cells 63966, ...
+
 Verification
 ------------
 
@@ -191,10 +199,10 @@ those of the power record.
 Not checked
 -----------
 
-- Routing, the repair round and the sign-off run on the gated layout.
-  ``make final`` was started on gcts-2 and had not finished when this
-  record was written, so no routed timing, power, clock slew at TT,
-  equivalence or gate-level simulation figure exists yet.
+- Detailed routing, the repair round and the sign-off run on the gated
+  layout. ``make final`` was still in detailed routing when this record was
+  written, so no routed timing, power, clock slew at TT, equivalence or
+  gate-level simulation figure exists yet.
 - The power saving is still the prediction of the power record (about
   39.9 mW). The ICGx5 gates add internal power on each enabled edge, which
   that prediction leaves out.
