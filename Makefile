@@ -96,7 +96,7 @@ eco: $(BUILD)/8_eco.odb
 final: $(FINAL)/final.gds
 
 $(BUILD)/6_cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl,)
+	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl scripts/scan_restitch.tcl scripts/hierarchy.tcl,)
 $(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb $(SDC) $(LOAD) flow/route.tcl,)
 $(BUILD)/8_eco.hash: $(BUILD)/7_route.odb FORCE
@@ -283,7 +283,8 @@ VIEWS := $(CURDIR)/build/views
 LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan.tcl flow/pdn.tcl \
 	flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/check_place.tcl flow/flow_checks.tcl \
 	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl scripts/count_cells.tcl \
-	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl
+	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl \
+	scripts/scan_restitch.tcl
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)
 VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds

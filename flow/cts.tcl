@@ -125,6 +125,9 @@ foreach name $macro_insts {
   puts [format "macro clock %s from %s, %.1f ps, target %.1f ps" $name [$feed getName] $latency $target]
 }
 
+# scan chains by clock gate and leaf
+source $::env(PROJECT_ROOT)/scripts/scan_restitch.tcl
+
 # timing after the tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
