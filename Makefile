@@ -248,13 +248,15 @@ check-latency-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
 	BREAK=latency $(OPENROAD) -log $(BUILD)/break_latency.log scripts/break_checks.tcl
 	$(call must_fail,latency check,$(MAKE) --no-print-directory check-latency CHECK_DB=$(BUILD)/broken_latency.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/latency.log)
 
-# 16 chains shifted at 10 ns with scan_en high
-check-scan-shift: $(BUILD)/5_place.odb $(CELL_MODELS)
-	$(call simulate,scan_shift,$(NEWEST_DB),tests/netlist/scan_shift_tb.sv)
+# 16 chains shifted at 10 ns with scan_en high, on the newer of the final and
+# clock-tree databases, because the clock-tree stage stitches the chains again
+SCAN_DB = $(firstword $(CHECK_DB) $(shell ls -t build/mfr/final.odb $(BUILD)/6_cts.odb 2>/dev/null))
+check-scan-shift: $(BUILD)/6_cts.odb $(CELL_MODELS)
+	$(call simulate,scan_shift,$(SCAN_DB),tests/netlist/scan_shift_tb.sv)
 
 # one register of chain 5 holds its scan enable low
-check-scan-shift-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
-	BREAK=scan $(OPENROAD) -log $(BUILD)/break_scan.log scripts/break_checks.tcl
+check-scan-shift-broken: $(BUILD)/6_cts.odb $(CELL_MODELS)
+	BREAK=scan BREAK_DB=$(SCAN_DB) $(OPENROAD) -log $(BUILD)/break_scan.log scripts/break_checks.tcl
 	$(call must_fail,scan shift check,$(MAKE) --no-print-directory check-scan-shift CHECK_DB=$(BUILD)/broken_scan.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/scan_shift.log)
 
 # the synthesized netlist from four-state registers through both resets

@@ -1,5 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_db $build/5_place.odb
+if {[info exists ::env(BREAK_DB)]} {
+  set source_db $::env(BREAK_DB)
+} else {
+  set source_db $build/5_place.odb
+}
+read_db $source_db
 set block [ord::get_db_block]
 set db [ord::get_db]
 set kind $::env(BREAK)
@@ -23,7 +28,7 @@ switch $kind {
       }
     }
     if {![dict size $copies]} {
-      error "break: no cloned registers in $build/5_place.odb"
+      error "break: no cloned registers in $source_db"
     }
     set original [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $copies] 0]
     set target [output_net [$block findInst $original]]
@@ -117,14 +122,23 @@ switch $kind {
     puts "break: cand_valid and cand_last behind 22 more registers"
   }
   scan {
-    # one register in the middle of chain 5 loses its scan enable
+    # one register in the middle of chain 5 loses its scan enable; the chain
+    # is followed through port, repair and hold buffers
     set net [[$block findBTerm scan_in\[5\]] getNet]
     set chain {}
     while {[llength $chain] < 10000} {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
+      set nets [list $net]
+      while {$next eq "" && [llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
         }
       }
       if {$next eq ""} break
@@ -132,7 +146,7 @@ switch $kind {
       set net [[$next findITerm QN] getNet]
     }
     if {[llength $chain] < 2} {
-      error "break: chain 5 has no registers joined without buffers"
+      error "break: chain 5 has fewer than two registers"
     }
     set inst [lindex $chain [expr {[llength $chain] / 2}]]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] broken_tie]
