@@ -1,7 +1,9 @@
 # hold on the scan chains of a routed database at one corner: each chain
 # link with its clock arrivals, hold check and buffers, every hold buffer
 # with what it drives, and the clock tree's nodes; CORNER is FF or SS,
-# CHECK_DB and CHECK_SPEF the layout, REPORT the prefix of the tables
+# CHECK_DB and CHECK_SPEF the layout, REPORT the prefix of the tables.
+# Without CHECK_SPEF the wires are estimated from placement, with the clock
+# wire layer of the clock-tree stage
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT RVT SLVT} {
@@ -16,7 +18,13 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 }
 source $platform/liberty_suppressions.tcl
 read_db $::env(CHECK_DB)
-read_spef $::env(CHECK_SPEF)
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 cd $::env(PROJECT_ROOT)
 set ::clock_tree_built 1
