@@ -578,9 +578,11 @@ Scan
 
 The flow replaces every flip-flop but the reset synchronizers with SDFH
 and stitches 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``,
-by location, with the project's own odb script. Core and ring registers sit
-on separate chains, so no chain crosses clocks, and no chain ends on a
-synchronizer's first stage. ``scan_en`` is 0 in mode func, where the
+by location, with the project's own odb script. Once the clock tree is
+built, each chain is stitched again by clock gate and leaf, with the same
+registers and ports, so that few links cross the tree. Core and ring
+registers sit on separate chains, so no chain crosses clocks, and no chain
+ends on a synchronizer's first stage. ``scan_en`` is 0 in mode func, where the
 constraints hold it by case analysis. In mode shift it is timed like the
 chain ports, with 4 ns from the mean clock arrival against each clock into
 that clock's scan multiplexers and clock-gate test enables, so that its
