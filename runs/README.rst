@@ -53,8 +53,10 @@ Records of the runs that decided something are in this folder:
 (route-2 and full-2), ``repair_round.rst`` (findings on copies of route-2)
 ``clean_signoff.rst`` (place-7, route-3, route-4, full-3, full-4 and the release run rel-1),
 ``scan_en_shift.rst`` (the ``scan_en`` tree timed in mode shift on
-route-4) and ``power_analysis.rst`` (full-4's power by group, macro and
-clock gate duty, and the hold buffers of route-4's scan chains). The placed layout picture of place-6 is
+route-4), ``power_analysis.rst`` (full-4's power by group, macro and
+clock gate duty, and the hold buffers of route-4's scan chains) and
+``scan_restitch.rst`` (cts-2, the chains stitched again after the clock
+tree). The placed layout picture of place-6 is
 ``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
 and the routed one of route-4 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
