@@ -306,11 +306,10 @@ proc order_chain {members start} {
 
 # buffers left without a load once their SI pins move
 proc remove_unloaded {net} {
-  set block [ord::get_db_block]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver [driver_iterm $net]
     if {[llength [$net getITerms]] > 1 || $driver eq "" || ![is_buffer [$driver getInst]]} {
-      return 0
+      return
     }
     set inst [$driver getInst]
     set input [[$inst findITerm A] getNet]
