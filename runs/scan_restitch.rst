@@ -98,10 +98,29 @@ is on register outputs into inverters (169 to 290). On a61d1ef a buffer
 at a register's output often served both the SI pin and the functional
 load, and counted as a scan buffer.
 
-Global routing of cts-2 (``make final``, three threads) had no overflow,
-with 380,879 um of wire against 373,354 um on a61d1ef, setup WNS -23.4 ps
-at SS against -33.9 ps, and hold WNS -8.5 ps at FF against -0.3 ps before
-its repair (``7_global.txt``).
+At SS no register link of either database needs a buffer. The least
+slack of a register link is +29.2 ps on cts-2 and +18.3 ps on a61d1ef
+(``scripts/scan_hold.tcl`` with ``CORNER=SS``).
+
+The routing stage of cts-2 (``make final``, three threads) continued from
+there. Global routing had no overflow, and its repair inserted 140 hold
+buffers instead of 320 (``7_route.log`` and ``7_global_repair.txt``):
+
+=========================================== ============ ============
+after global routing                        a61d1ef      cts-2
+=========================================== ============ ============
+wire length (um)                            373,354      380,879
+setup WNS at SS before repair (ps)          -33.9        -23.4
+hold WNS at FF before repair (ps)           -0.3         -8.5
+hold buffers inserted                       320          140
+setup WNS at SS after repair (ps)           +2.4         +2.7
+hold WNS at FF after repair (ps)            -0.8         -1.2
+standard-cell area after repair (um2)       8,494.7      8,275.3
+placed cells after repair                   64,525       61,502
+=========================================== ============ ============
+
+After the repair one driver of cts-2 stayed over the 176 ps slew target
+and could not be sized up (none on a61d1ef). It was not identified.
 
 Checks
 ------
@@ -125,10 +144,13 @@ do not depend on the chain order.
 Not checked
 -----------
 
-- The route and repair round of cts-2 had not finished when this record
-  was written, so no routed hold buffer count, sign-off or views exist for
-  the new order.
-- The link table was made at FF only, and with placement parasitics.
+- The detailed route and repair round of cts-2 had not finished when this
+  record was written, so no routed hold buffer count, sign-off or views
+  exist for the new order.
+- The link tables were made with placement parasitics, not a routed
+  extraction.
+- The driver left over the slew target after the global-route repair of
+  cts-2 was not traced to a net.
 - Mode shift was not timed on the new order.
 - The scan chain check of ``make check-floorplan`` still reads the placed
   database outside ``make signoff``.
