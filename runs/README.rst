@@ -33,6 +33,8 @@ route-3   place-7, slew repair,  GDS        61,527    +27.9    0        +5.2    
           repair round (e)
 route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
           in the round (f)
+cts-2     place of a61d1ef,      clock tree 60,992    +10.5    0        +6.2       -         -     8,225
+          chains restitched
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
