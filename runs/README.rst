@@ -33,7 +33,7 @@ route-3   place-7, slew repair,  GDS        61,527    +27.9    0        +5.2    
           repair round (e)
 route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
           in the round (f)
-cts-2     place of a61d1ef,      clock tree 60,992    +10.5    0        +6.2       -         -     8,225
+cts-3     place of a61d1ef,      clock tree 61,067    +10.5    0        +6.2       -         -     8,233
           chains restitched
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
@@ -57,7 +57,7 @@ Records of the runs that decided something are in this folder:
 ``scan_en_shift.rst`` (the ``scan_en`` tree timed in mode shift on
 route-4), ``power_analysis.rst`` (full-4's power by group, macro and
 clock gate duty, and the hold buffers of route-4's scan chains) and
-``scan_restitch.rst`` (cts-2, the chains stitched again after the clock
+``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched again after the clock
 tree). The placed layout picture of place-6 is
 ``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
 and the routed one of route-4 is ``final.png``, made by

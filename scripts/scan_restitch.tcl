@@ -368,6 +368,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [lindex $before 0] [expr {[lindex $before 2] / $dbu}] [lindex $after 0] [expr {[lindex $after 2] / $dbu}]]
 }
 
+# a new link can run far from its launch register and slow every load of its
+# net (up to 334 ps on cts-2 without this), so the nets are repaired as after
+# the first stitch
+estimate_parasitics -placement
+repair_design
+
 set file [open $build/6_scan_chains.txt w]
 puts $file [format "%-6s %-6s %-6s %-6s %-6s %-8s %-6s %s" chain length gates leaves before wire_um after wire_um]
 puts $file [join $summary \n]
