@@ -96,7 +96,7 @@ eco: $(BUILD)/8_eco.odb
 final: $(FINAL)/final.gds
 
 $(BUILD)/6_cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl,)
+	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl scripts/scan_restitch.tcl scripts/hierarchy.tcl,)
 $(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb $(SDC) $(LOAD) flow/route.tcl,)
 $(BUILD)/8_eco.hash: $(BUILD)/7_route.odb FORCE
@@ -248,13 +248,16 @@ check-latency-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
 	BREAK=latency $(OPENROAD) -log $(BUILD)/break_latency.log scripts/break_checks.tcl
 	$(call must_fail,latency check,$(MAKE) --no-print-directory check-latency CHECK_DB=$(BUILD)/broken_latency.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/latency.log)
 
-# 16 chains shifted at 10 ns with scan_en high
+# 16 chains shifted at 10 ns with scan_en high, on the newest of the final,
+# clock-tree and placed databases; the clock-tree stage stitches the chains
+# again, and CI, which stops at placement, shifts the placed chains
+SCAN_DB = $(firstword $(CHECK_DB) $(shell ls -t build/mfr/final.odb $(BUILD)/6_cts.odb $(BUILD)/5_place.odb 2>/dev/null))
 check-scan-shift: $(BUILD)/5_place.odb $(CELL_MODELS)
-	$(call simulate,scan_shift,$(NEWEST_DB),tests/netlist/scan_shift_tb.sv)
+	$(call simulate,scan_shift,$(SCAN_DB),tests/netlist/scan_shift_tb.sv)
 
 # one register of chain 5 holds its scan enable low
 check-scan-shift-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
-	BREAK=scan $(OPENROAD) -log $(BUILD)/break_scan.log scripts/break_checks.tcl
+	BREAK=scan BREAK_DB=$(SCAN_DB) $(OPENROAD) -log $(BUILD)/break_scan.log scripts/break_checks.tcl
 	$(call must_fail,scan shift check,$(MAKE) --no-print-directory check-scan-shift CHECK_DB=$(BUILD)/broken_scan.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/scan_shift.log)
 
 # the synthesized netlist from four-state registers through both resets
@@ -283,7 +286,8 @@ VIEWS := $(CURDIR)/build/views
 LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan.tcl flow/pdn.tcl \
 	flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/check_place.tcl flow/flow_checks.tcl \
 	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl scripts/count_cells.tcl \
-	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl
+	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl \
+	scripts/scan_restitch.tcl
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)
 VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds

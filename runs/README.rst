@@ -36,6 +36,8 @@ route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3    
 gplace-1  macro clock gates      placement  58,485    +15.4    0        -12.7      -         -     7,855
 gcts-2    gplace-1, ICGx5 macro  clock tree 63,319    +11.1    0        +4.8       -         -     -
           gates beside the pins
+cts-3     place of a61d1ef,      clock tree 61,067    +10.5    0        +6.2       -         -     8,233
+          chains restitched
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
@@ -59,7 +61,8 @@ Records of the runs that decided something are in this folder:
 route-4), ``power_analysis.rst`` (full-4's power by group, macro and
 clock gate duty, and the hold buffers of route-4's scan chains) and
 ``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
-clocks). The placed layout picture of place-6 is
+clocks), ``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched again
+after the clock tree). The placed layout picture of place-6 is
 ``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
 and the routed one of route-4 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
