@@ -206,9 +206,14 @@ Not checked
 - The power saving is still the prediction of the power record (about
   39.9 mW). The ICGx5 gates add internal power on each enabled edge, which
   that prediction leaves out.
-- The flow's check that stops on a macro clocked without its gate was not
-  run on such a netlist, and the report script's stop on a database without
-  macro gates was not seen to fire.
+- The flow's stop on a macro clocked without its gate and the report
+  script's stop on a database without macro gates were each run once on a
+  bad input: the placed database of release 1.1's clean build (commit
+  a61d1ef, ungated macros), with this branch's ``flow/cts.tcl`` and
+  ``scripts/macro_gates.tcl``. Both stopped as they must::
+
+      Error: cts.tcl, 90 macro u_psum_bank1/u_macro is clocked without its gate
+      Error: macro_gates.tcl, 37 macro gate report: no gate drives a macro clock pin in .../5_place.odb
 - Coverage and mutants were not run. The lost-access counters hold no
   branch, and a mutant in them changes no output.
 - ``mean_clock_arrival`` and the stage report's mean differ by 24 ps on the
