@@ -520,6 +520,40 @@ gatherer's band sets. A gate's enable is the group's activity or its
 domain's reset, so a gate is open while reset is active and every gated
 register sees it.
 
+Power
+-----
+
+On the bench's workload at TT, release 1.0 draws 64.7 mW (sign-off run
+full-4), 52.6 mW of it in the macros. The limits add 22.0 mW for the
+macros by rule (4, 4 and 2 mW an instance), which no design change moves.
+Of the rest, 29.6 mW is the macros' clock pins: Liberty gives 1.345 pJ on
+each clock edge, accessed or not, so every macro clock pin draws 2.96 mW at
+1.1 GHz. A register file has two of them (``wclk`` and ``rclk``).
+
+The macros are accessed in few cycles of the workload:
+
+======================= ======================== =====================
+macro                   port enable high         clock pins, mW
+======================= ======================== =====================
+u_field_buffer          14.6% (wen), 14.6% (ren) 5.92
+u_above_row0/1          1.4%, 1.3% (ce)          2.96 each
+u_psum_bank0/1          12.8%, 13.6% (ce)        2.96 each
+u_out_buffer0/1         26.5% (wen), 26.5% (ren) 5.92 each
+======================= ======================== =====================
+
+From release 1.2 every macro clock pin is gated by its port's enable, so a
+pin takes only the edges at which its port is accessed. Clock-pin power
+then falls to about 4.9 mW and the workload power to about 39.9 mW at TT.
+The scan chains are stitched again after the clock tree, by clock gate and
+leaf, which is estimated to leave about 220 hold buffers on the scan paths
+instead of about 3,500.
+
+The targets of release 1.2 on the workload at TT are:
+
+- macros' Liberty power (clock pins, other pins and leakage) at most
+  15.25 mW, half of release 1.0's 30.5 mW;
+- total power at most 43.9 mW, the prediction plus 10%.
+
 Resets
 ------
 
