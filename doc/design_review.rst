@@ -253,7 +253,7 @@ Findings
        and its late and early clock-to-output, and writes them into a max
        and a min library of each mode and corner. The check applies the
        block's own external arrivals and compares every port within 3 ps.
-     - ``make views`` on route-5 (every arc of both modes at SS and FF
+     - ``make views`` on route-6 (every arc of both modes at SS and FF
        within 3 ps), ``make check-models-broken``; run record "Timing
        models against the block on route-4"
    * - H2
@@ -264,7 +264,7 @@ Findings
      - The abstract leaves the keep-out free on M1 to M7 and the Vt
        layers, with channels to the north and east die edges through the
        core margin, and obstructs M8 and M9 only over the straps there.
-     - read-back in ``make views`` on route-5, ``make
+     - read-back in ``make views`` on route-6, ``make
        check-abstract-broken``
    * - H3
      - Both modes held ``scan_en`` constant, so its buffer tree to 7,624
@@ -276,5 +276,5 @@ Findings
        each clock and one shift period on the paths from one clock's budget
        into the other clock's registers. The flow gives ``scan_en`` an
        earliest arrival against ``ring_clk`` too.
-     - sign-off run full-5, mode shift at every corner; run record
+     - sign-off run full-6, mode shift at every corner; run record
        "scan_en timed in mode shift"

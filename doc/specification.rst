@@ -692,6 +692,11 @@ of the floorplan from then on, so later changes are placed in the same core.
 Release 1.0 is the layout built by ``make signoff`` from commit 764e13b,
 with the RTL and latency described here; its release sign-off run passed.
 
+Release 1.1 is the layout built by ``make signoff`` from a clean checkout
+of commit a61d1ef (layout route-6), with release 1.0's RTL and latency and
+the hand-off views committed with it; its sign-off run full-6 and its
+release sign-off run rel-2 passed.
+
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:
 

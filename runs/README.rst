@@ -33,6 +33,9 @@ route-3   place-7, slew repair,  GDS        61,527    +27.9    0        +5.2    
           repair round (e)
 route-4   route-3, clock taps    GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
           in the round (f)
+route-6   route-4's flow, views  GDS        61,530    +27.8    0        +5.3       0         0     8,409 (c)
+          and scan_en in shift
+          (g)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
@@ -43,6 +46,8 @@ committed flow has it since route-2.
 (e) ``make signoff`` on a clean checkout of commit 98920b9.
 (f) the same build, with the repair round of commit 0ac6792 run again on
 route-3's routed database.
+(g) ``make signoff`` on a clean checkout of commit a61d1ef (release 1.1).
+An earlier build of the same commit, route-5, was lost with its machine.
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
@@ -54,8 +59,10 @@ Records of the runs that decided something are in this folder:
 ``clean_signoff.rst`` (place-7, route-3, route-4, full-3, full-4 and the release run rel-1),
 ``scan_en_shift.rst`` (the ``scan_en`` tree timed in mode shift on
 route-4) and ``power_analysis.rst`` (full-4's power by group, macro and
-clock gate duty, and the hold buffers of route-4's scan chains). The placed layout picture of place-6 is
-``place.png``, made by ``scripts/layout_picture.py`` from the placed DEF,
-and the routed one of route-4 is ``final.png``, made by
-``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
-figures of full-4, written by ``signoff run --record``.
+clock gate duty, and the hold buffers of route-4's scan chains), and
+``release_1_1.rst`` (route-6, full-6 and the release run rel-2). The
+layout picture of route-6's cells by unit is ``place.png``, made by
+``scripts/layout_picture.py`` from the final DEF, and the routed one of
+route-6 is ``final.png``, made by ``scripts/gds_picture.py`` from the GDS.
+``signoff.csv`` holds the main figures of full-6, written by ``signoff run
+--record``.

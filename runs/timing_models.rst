@@ -94,6 +94,27 @@ library by 10 ps. On route-4 the check failed as it must::
     FAIL  rec_tvalid core_clk max rise: model +80.01 ps, block +90.01 ps, difference -10.00 ps
     FAIL  views check mfr_func_SS: 1 arcs differ by more than 3.0 ps
 
+Release layout route-6
+----------------------
+
+``make views`` on route-6 (release 1.1, the clean build of commit a61d1ef)
+wrote models, abstract and SDCs byte for byte equal to the committed views,
+and read every model back under the wrapper:
+
+============ ====== ====================
+view         arcs   worst difference, ps
+============ ====== ====================
+func SS      948    +0.00
+func TT      948    -0.00
+func FF      948    +0.00
+shift SS     1,084  +0.00
+shift FF     1,084  +0.00
+============ ====== ====================
+
+The broken twin failed there as well (``model check rejected the broken
+copy, as it must``). Mode shift's arcs cover ``scan_in``, ``scan_out`` and
+``scan_en`` against their budgets.
+
 Not checked here
 ----------------
 
