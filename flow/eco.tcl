@@ -36,6 +36,48 @@ puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %
 set changed 0
 set markers 0
 
+# a driver's own output can read over the slew limit while every load of
+# its net reads under it: on route-7 an INVx1 into a field buffer data pin
+# (u_unpacker/_2506_) read 203.4 ps at its output at SS and under 195 ps at
+# the macro pin, so the load-side sizing above left it and sign-off failed
+# it. Such drivers take the next larger size of their family and Vt
+proc upsize_output_slew_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set driver [$iterm getInst]
+    if {![[$driver getMaster] isBlock] && ![string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+    }
+  }
+  set resized 0
+  foreach driver $drivers {
+    set master [$driver getMaster]
+    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> family vt]} continue
+    set best ""
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        set name [$other getName]
+        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [regexp {x1p|xp} $name]} continue
+        if {[$other getWidth] > [$master getWidth] && ($best eq "" || [$other getWidth] < [$best getWidth])} {
+          set best $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      replace_cell [$driver getName] [$best getName]
+      puts "output slew: [$driver getName] [$master getName] to [$best getName]"
+      incr resized
+    }
+  }
+  puts "output slew: [llength $drivers] drivers over $limit ps at their outputs, $resized resized"
+  return $resized
+}
+
 # repair round
 # on any miss of setup, hold, slew, capacitance, fanout or clock-pin slew;
 # cells that repair adds or moves get their nets rerouted, and the rest of
@@ -48,6 +90,7 @@ if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $clock_sle
   }
   global_route -start_incremental
   for {set pass 1} {$pass <= 3 && [upsize_slew_drivers 195]} {incr pass} {}
+  for {set pass 1} {$pass <= 3 && [upsize_output_slew_drivers 195]} {incr pass} {}
 
   # repair_design reads no routed parasitics (EST-0027), and its estimate
   # lies above the extraction, so it runs only for misses that sizing cannot
