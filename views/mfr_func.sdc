@@ -1,5 +1,5 @@
 # mfr constraints of mode func as its timing models were written, without input drivers, at SS;
-# written by flow/views_timing.tcl (make views) from the layout of commit 917049563f55
+# written by flow/views_timing.tcl (make views) from the layout of commit 369d8fe76e58
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
