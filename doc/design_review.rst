@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Every finding below was shown with a
 failing case and led to a change of the plan. A second reading of the plan
 added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
-changed the design or its flow, B1 a finding of the bench, and H1 to H3
-findings on the hand-off views and constraints of release 1.0. The last
+changed the design or its flow, B1 a finding of the bench, H1 to H3
+findings on the hand-off views and constraints of release 1.0, and P1 and
+P2 findings of release 1.1's power and hold analysis. The last
 column names the test or run that covers the row; a row whose test does not
 exist yet says so.
 
@@ -278,3 +279,30 @@ Findings
        earliest arrival against ``ring_clk`` too.
      - sign-off run full-6, mode shift at every corner; run record
        "scan_en timed in mode shift"
+   * - P1
+     - On route-4 every macro took every core clock edge, accessed or not:
+       29.6 mW of the workload's 64.7 mW at TT was macro clock-pin energy
+       (1.345 pJ an edge), while the macros' ports were enabled in 1.3% to
+       26.5% of cycles, and the field buffer was read in every cycle.
+     - serious
+     - Each macro clock pin goes through ``clock_gate`` opened by its
+       port's enable, ten gates, each moved beside its pin and sized
+       ICGx5 at the clock-tree stage, with a lost-access assertion per
+       pin; the field buffer is read only when its word is used.
+     - sign-off run full-8 (power, clocks, slack at every corner); run
+       records "Macro clock gating: gplace-1, gcts-1 and gcts-2" and
+       "Release 1.2"
+   * - P2
+     - The clock-tree stage of release 1.0 inserted 3,938 hold buffers,
+       3,248 of them on scan paths: the chains were stitched by place
+       before the tree, so on route-4 2,090 chain links joined registers
+       under different clock gates and 1,842 registers on different
+       leaves of one gate, and 3,549 of the layout's 4,285 hold buffers
+       sat on scan paths.
+     - moderate
+     - The clock-tree stage stitches each chain again by clock gate and
+       leaf in falling clock arrival, keeping each chain's registers,
+       ports and end rules, and then repairs slew.
+     - clock-tree stage of route-7 (716 hold buffers), ``make
+       check-scan-shift`` on route-8; run records "Scan chains stitched
+       again after the clock tree" and "Release 1.2"

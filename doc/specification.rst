@@ -562,6 +562,10 @@ The targets of release 1.2 on the workload at TT are:
   15.25 mW, half of release 1.0's 30.5 mW;
 - total power at most 43.9 mW, the prediction plus 10%.
 
+Release 1.2 (layout route-8, sign-off run full-8) draws 39.8 mW on the
+workload at TT, of which the macros' Liberty power is 5.82 mW; both
+targets are met.
+
 Resets
 ------
 
@@ -706,6 +710,12 @@ Release 1.1 is the layout built by ``make signoff`` from a clean checkout
 of commit a61d1ef (layout route-6), with release 1.0's RTL and latency and
 the hand-off views committed with it; its sign-off run full-6 and its
 release sign-off run rel-2 passed.
+
+Release 1.2 is layout route-8: the clean build of commit 9170495, which
+gates every macro clock pin and stitches the scan chains again after the
+clock tree, with its repair round run again at commit 369d8fe, and its
+views committed at da61f2e. Its sign-off run full-8 passed, with the bench
+of release 1.1.
 
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:

@@ -41,11 +41,15 @@ gcts-2    gplace-1, ICGx5 macro  clock tree 63,319    +11.1    0        +4.8    
           gates beside the pins
 cts-3     place of a61d1ef,      clock tree 61,067    +10.5    0        +6.2       -         -     8,233
           chains restitched
+route-7   gated macro clocks,    GDS        58,168    +28.0    0        +1.8       0         0     8,170 (c)
+          chains restitched (h)
+route-8   route-7, repair round  GDS        58,168    +28.0    0        +1.8       0         0     8,170 (c)
+          sizes output slew (i)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
-(c) from the whole sign-off run on the layout (full-1 to full-4), fillers left out.
+(c) from the whole sign-off run on the layout (full-1 to full-8), fillers left out.
 (d) built with a filler setting that was not committed at the time; the
 committed flow has it since route-2.
 (e) ``make signoff`` on a clean checkout of commit 98920b9.
@@ -53,6 +57,10 @@ committed flow has it since route-2.
 route-3's routed database.
 (g) ``make signoff`` on a clean checkout of commit a61d1ef (release 1.1).
 An earlier build of the same commit, route-5, was lost with its machine.
+(h) ``make final views`` on a clean checkout of commit 9170495; its
+sign-off run full-7 failed one slew pin (release 1.2's run record).
+(i) the repair round of commit 369d8fe and the stages after it, run again
+on route-7's routed database (release 1.2).
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
@@ -66,10 +74,11 @@ Records of the runs that decided something are in this folder:
 route-4) and ``power_analysis.rst`` (full-4's power by group, macro and
 clock gate duty, and the hold buffers of route-4's scan chains),
 ``release_1_1.rst`` (route-6, full-6 and the release run rel-2),
+``release_1_2.rst`` (route-7, route-8, full-7 and full-8),
 ``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
 clocks) and ``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched
-again after the clock tree). The layout picture of route-6's cells by unit
+again after the clock tree). The layout picture of route-8's cells by unit
 is ``place.png``, made by ``scripts/layout_picture.py`` from the final DEF,
-and the routed one of route-6 is ``final.png``, made by
+and the routed one of route-8 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
-figures of full-6, written by ``signoff run --record``.
+figures of full-8, written by ``signoff run --record``.

@@ -9,53 +9,73 @@ slow corner (SS, 0.63 V, 100 C), with seven SRAM macros.
 
 ![routed layout](runs/final.png)
 
-The routed layout of run route-6, M2 to M7 (scripts/gds_picture.py on the
-GDS). runs/place.png shows route-6's cells coloured by unit
+The routed layout of run route-8, M2 to M7 (scripts/gds_picture.py on the
+GDS). runs/place.png shows route-8's cells coloured by unit
 (scripts/layout_picture.py on the final DEF).
 
-**Release 1.1** is layout route-6, built by `make signoff` from a clean
-checkout of commit a61d1ef. The design is **signed off** at level `mfr`:
-sign-off run full-6 ended `SIGNOFF PASS mfr: 28 passed` with no pending
-item, the committed views equal the ones just built (`rebuilt`, 13 of 13),
-every project check passed on the routed database with each broken twin
-rejected, and the release run rel-2 (`signoff run --release`) ended
-`SIGNOFF PASS mfr: 29 passed` (runs/release_1_1.rst). Release 1.1 keeps release 1.0's RTL.
-It fixes the hand-off: timing models that agree with the block, an
-abstract that leaves the keep-out to the chip, `scan_en` timed in mode
-shift, and the views committed in views/. Release 1.0 (layout route-4,
-commit 764e13b) stays buildable from its commit. An earlier build of the
-same commit, route-5, failed only the `rebuilt` comparison of the two SDCs
-(fixed by a61d1ef) and was lost with the machine that held it.
+**Release 1.2** is layout route-8: the clean build of commit 9170495
+(route-7) with its repair round run again at commit 369d8fe, whose views
+were then committed (da61f2e). The design is **signed off** at level
+`mfr`: sign-off run full-8 (`--record`) ended `SIGNOFF PASS mfr: 28
+passed` with no pending item and the committed views equal to the ones
+just built (`rebuilt`, 13 of 13), every project check passed on the routed
+database with each broken twin rejected; the release run rel-3
+(`signoff run --release`) was running on the same build when this was
+written (runs/release_1_2.rst). Release 1.2 gates
+every macro clock pin by its port's enable and stitches the scan chains
+again after the clock tree: on the workload at TT the block draws
+39.8 mW instead of release 1.1's 64.7 mW, and the layout holds 828 hold
+buffers instead of 4,285. The bench, outline, constraints, latency and
+throughput are those of release 1.1.
+
+Release 1.1 (layout route-6, sign-off run full-6 and release run rel-2,
+runs/release_1_1.rst) is built from commit a61d1ef, with its documents at
+commit 1010410, and release 1.0 (layout route-4) from commit 764e13b; both
+stay buildable from their commits.
 
 ## Targets and results
 
-Every figure below comes from layout route-6 and its sign-off run full-6
-(`make signoff` on a clean checkout of commit a61d1ef;
-runs/release_1_1.rst), unless the last column says otherwise. Release 1.1
-changed no RTL and no layout step, and its figures are release 1.0's
-(route-4 and full-4, runs/clean_signoff.rst) to within 1.5 ps of slack at
-TT and FF and 2 um of wire; the SS slacks, cells, area and drop are equal.
+Every figure below comes from layout route-8 and its sign-off run full-8
+(runs/release_1_2.rst), unless the last column says otherwise.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS | 0.909 ns, setup and hold met in both modes at every corner | setup +27.8 ps (SS), +190.6 ps (TT), +251.5 ps (FF); hold +14.8 ps (SS), +8.2 ps (TT), +5.3 ps (FF); shift mode setup +725.3 ps and hold +5.3 ps at worst | full-6 |
-| fit rate, S = 8 and 16 | at most 4.0 cycles a fit | 4.000 at both | bench runs `test=workload`, `test=sustained16`, full-6 |
-| latency, bank read to first beat | fixed, at most 34 cycles | 13 on the final netlist for every candidate; the bench's port figure is 16 (the latency plus up to 3 cycles of slot phase) | `make check-latency` on route-6, full-6 |
-| routed stage slack | every solver stage 0 to 150 ps | all ten between +33.8 and +107.8 ps (stages 01 to 10); the read port's registers show +377.3 ps and are not a stage | `make check-stage-slack` on route-6 |
-| static IR drop | at most 3% a rail | 1.60% (11.2 mV) on VDD, 1.50% on VSS | full-6 |
-| DRC, LVS | clean | 0 markers outside the 17 rules that stock blocks break too (deck on 54 of 270 windows); LVS passes (metal and vias traced, no device extraction in the kit) | full-6 |
-| clock pin slew | 60 ps at TT | 32.9 ps at worst | full-6 |
-| slew, capacitance, fanout | Liberty and SDC limits | all met; worst slew 188.4 ps at SS (limit 200), capacitance 10.8 of 23.0 fF, fanout 32 of 32 | full-6 |
-| RTL equivalence | final netlist matches the RTL | passes: 7,800 of 7,849 registers proved and every output, clock, reset and macro input; 49 compare points rest on 64 random runs of 20,000 cycles with no difference | full-6 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | full-6, and in CI |
-| cells | about 50,000 planned | 55,969 synthesized (51,013 logic), 61,530 placed and routed, 8,408.9 um2 of cells | full-6 |
-| outline, frozen at RTL freeze | core 168.048 x 140.400 um, die 172.368 x 144.720 um | die 24,945.1 um2, as frozen | full-6 goals, `make check-floorplan` |
-| utilization, keep-out, pin edges, macro orientation, scan chains, layers | as specified | all hold on the routed database (54.5% at the floorplan, 58.7% placed in sign-off's measure) | `make check-floorplan` on route-6 |
-| register fanout | at most 24 loads | at most 24 | `make check-fanout` on route-6 |
-| Vt mix | SLVT at most 35% | 23.2% | `make check-vt-mix` on route-6 |
-| no control output unknown after reset | four-state simulation | passes | `make check-reset-x` on route-6's synthesized netlist |
-| scan shift through 16 chains | every chain | passes on the final netlist | `make check-scan-shift` on route-6 |
-| power | recorded | 64.7 mW in the workload at TT, 52.6 mW of it in the macros | full-6 |
+| core clock at SS | 0.909 ns, setup and hold met in both modes at every corner | setup +28.0 ps (SS), +179.9 ps (TT), +244.6 ps (FF); hold +27.1 ps (SS), +14.3 ps (TT), +1.8 ps (FF); shift mode setup +707.6 ps and hold +1.8 ps at worst | full-8 |
+| fit rate, S = 8 and 16 | at most 4.0 cycles a fit | 4.000 at both | bench runs `test=workload`, `test=sustained16`, full-8 |
+| latency, bank read to first beat | fixed, at most 34 cycles | 13 on the final netlist for every candidate; the bench's port figure is 16 (the latency plus up to 3 cycles of slot phase) | `make check-latency` on route-8, full-8 |
+| routed stage slack | every solver stage 0 to 150 ps | all ten between +28.2 and +120.0 ps (stages 01 to 10); the read port's registers show +369.6 ps and are not a stage | `make check-stage-slack` on route-8 |
+| static IR drop | at most 3% a rail | 0.96% (6.7 mV) on VDD, 1.01% (7.1 mV) on VSS | full-8 |
+| DRC, LVS | clean | 0 markers outside the 17 rules that stock blocks break too (deck on 54 of 270 windows); LVS passes (metal and vias traced, no device extraction in the kit) | full-8 |
+| clock pin slew | 60 ps at TT | 35.1 ps at worst | full-8 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met; worst slew 174.2 ps at SS (limit 200), capacitance 10.4 of 23.0 fF, fanout 32 of 32 | full-8 |
+| RTL equivalence | final netlist matches the RTL | passes: 7,812 of 7,860 registers proved and every output, clock, reset and macro input; 48 compare points rest on 64 random runs of 20,000 cycles with no difference | full-8 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | full-8, and in CI |
+| cells | about 50,000 planned | 55,979 synthesized (51,023 logic), 58,168 placed and routed, 8,169.8 um2 of cells | full-8 |
+| outline, frozen at RTL freeze | core 168.048 x 140.400 um, die 172.368 x 144.720 um | die 24,945.1 um2, as frozen | full-8 goals, `make check-floorplan` |
+| utilization, keep-out, pin edges, macro orientation, scan chains, layers | as specified | all hold on the routed database (54.5% at the floorplan, 57.7% placed in sign-off's measure) | `make check-floorplan` on route-8 |
+| register fanout | at most 24 loads | at most 24 | `make check-fanout` on route-8 |
+| Vt mix | SLVT at most 35% | 24.6% | `make check-vt-mix` on route-8 |
+| no control output unknown after reset | four-state simulation | passes | `make check-reset-x` on route-8's synthesized netlist |
+| scan shift through 16 chains | every chain | passes on the final netlist | `make check-scan-shift` on route-8 |
+| power, release 1.2's goal | macros' Liberty power at most 15.25 mW, total at most 43.9 mW on the workload at TT (specification, Power) | macros' Liberty power 5.82 mW (30.55 mW on release 1.1); total 39.8 mW (64.7 mW), 27.8 mW of it in the macros with the 22.0 mW of the macro rule; both met | full-8, `scripts/power_groups.tcl` |
+
+Power on the workload at TT by group, release 1.1 (full-6) against
+release 1.2 (full-8), from `scripts/power_groups.tcl` on each run's power
+inputs:
+
+| group | full-6 cells | full-6 mW | full-8 cells | full-8 mW |
+|---|---|---|---|---|
+| macro clock pins | 7 | 29.593 | 7 | 4.862 |
+| macro data pins, outputs, leakage |  | 0.958 |  | 0.959 |
+| macro per-instance figures (limits) |  | 22.000 |  | 22.000 |
+| register clock pins | 7,622 | 4.277 | 7,622 | 4.277 |
+| register data pins, outputs, leakage |  | 0.753 |  | 0.768 |
+| clock tree: buffers, gates, dummy loads | 524 | 3.559 | 531 | 3.428 |
+| hold buffers | 4,285 | 0.094 | 828 | 0.013 |
+| logic gates | 43,920 | 2.639 | 43,918 | 2.643 |
+| repair buffers | 4,249 | 0.779 | 4,339 | 0.789 |
+| port buffers | 254 | 0.045 | 254 | 0.043 |
+| total | | 64.697 | | 39.782 |
 
 Flat timing is the `mfr` level's own timing: the design has one level.
 Paths through the SRAM macros, the power and the IR drop are estimates,
@@ -78,6 +98,11 @@ Closed:
 - equivalence with the RTL, slew and clock-pin slew, which full-2 and full-3 missed;
 - the repair round on a routed database, which starts on every class that sign-off judges.
 
+Closed in release 1.2:
+- every macro clock pin gated by its port's enable, with a lost-access assertion per pin, and the field buffer read only when its word is used (runs/macro_clock_gating.rst);
+- the scan chains stitched again by clock gate and leaf after the clock tree, which removed the cause of most hold buffers (runs/scan_restitch.rst);
+- the repair round sizes drivers whose own output is over the slew limit, which full-7 missed (runs/release_1_2.rst).
+
 Closed in release 1.1:
 - timing models that agree with the block within 3 ps on every port arc of both modes, as max and min libraries (runs/timing_models.rst);
 - an abstract that leaves the keep-out and its channels to the north and east die edges free on M1 to M7;
@@ -86,14 +111,19 @@ Closed in release 1.1:
 - the stage reports count fillers out.
 
 Open:
-- power recovery (macro clock gating and the scan hold buffers) for release 1.2: the analysis is done (runs/power_analysis.rst), the specification's Power section gives the prediction (about 39.9 mW from 64.7 mW) and the targets, and the gating and chain restitch are not yet on main;
+- mutants that only change power or clock edges are invisible to the locked bench, which cannot change: `u_gatherer.fb_ren_q` stuck at 1 and the inverted write clock of `u_out_buffer1` (below); `mutants` passes its bar with them, so no pending row was written;
+- the enable of the output buffers' read gates starts at the `cand_ready` port, so the chip's `cand_ready` budget also bounds the gate's setup (+116.3 ps after the tree on gcts-2, runs/macro_clock_gating.rst);
 - a rebuild does not always repeat the committed timing models exactly: one clean build of a61d1ef on another machine gave arcs up to 0.7 ps away from them (cause not found; route-6 repeated them byte for byte);
 - no monitor has been placed in the keep-out against the abstract, and no chip-level or flat timing of the block has been run.
+- hold at FF is +1.8 ps on release 1.2 (+5.3 ps on release 1.1), on a D path in the solver's slot counter, not a scan path;
+- code repeated for the next layout change: the repair round's output-slew sizing (flow/eco.tcl) repeats the load-side sizing of flow/load.tcl, and the restitch's clock trace (scripts/scan_restitch.tcl) repeats that of scripts/scan_stitch.tcl; both files are stage inputs, so sharing the code rebuilds the layout from the stage that reads them;
+- the `scan_en` tree figures (run record "scan_en timed in mode shift") were measured on route-4 and not again on a later layout.
 
-The last run of `signoff run --only mutants` (in full-6) caught 29 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The
+The mutants check of full-8 caught 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The
 survivors, each with the reason no port shows it:
 - `u_gatherer.band_size[1]` stuck at 0 in the top-right decode-order rule: at S = 32 and 64 the rule gives the same answer for the smaller superblock grid, so the mutant changes no candidate;
-- `u_gatherer.fb_ren_q` stuck at 1: the field buffer is then read in every cycle instead of in the 14.6% of cycles whose word is used, and the extra reads are never used (runs/power_analysis.rst);
+- `u_gatherer.fb_ren_q` stuck at 1: the field buffer's read gate then opens in every cycle instead of in the 14.6% of cycles whose word is used, and the extra reads are never used, so only power changes (runs/power_analysis.rst);
+- the clock of `u_out_buffer1`'s write gate inverted (`u_above_row0.u_gate.clk` at pin CLK of `u_out_buffer1.u_write_gate.u_icg`, new in release 1.2's draw): the macro then writes at the falling edge, half a cycle later, with the same address and data, which a simulation without delays cannot tell apart; the locked bench cannot change to show it;
 - `u_solver.stage05_enable_translation` stuck at 1 or inverted on one copy (`stage06_mid_two`, `stage06_mv_row`): the register then loads at another edge of the same slot, which samples the same candidate's context, so every value that reaches a port is unchanged.
 
 Bench run `test=commit_sweep` commits a new set around a frame start, on
