@@ -2,17 +2,18 @@ Charadrius-MFR integration
 ==========================
 
 Charadrius-MFR is delivered as one flat hard macro, ``mfr``, with seven SRAM
-macros inside it and 61,530 placed cells on route-6. The VP9 decoder feeds it
+macros inside it and 58,168 placed cells on route-8. The VP9 decoder feeds it
 records on the west edge, and it hands warp candidates to the AV1 encode core
 on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-The block is signed off on layout route-6 (release 1.1), whose sign-off
-run full-6 and release run rel-2 passed every check (run record "Release
-1.1", in the run records). Release 1.1 has release 1.0's RTL and layout
-steps, and its figures are within 1.5 ps of slack (TT and FF) of release
-1.0's layout route-4 and its run full-4, and equal at SS. Figures say which layout or run they were
+The block is signed off on layout route-8 (release 1.2), whose sign-off
+run full-8 passed every check (run record "Release 1.2", in the run
+records). Release 1.2 gates every macro clock pin by its port's enable and
+stitches the scan chains again after the clock tree; its ports, budgets,
+pins, outline, abstract openings and chains' lengths are those of release
+1.1 (layout route-6). Figures say which layout or run they were
 measured on; the pin spans were read on the earlier layout route-2 and are
 marked with it. What is still open or not yet measured is listed at the
 end.
@@ -78,7 +79,7 @@ Keep-out and monitor
 The north-east corner of the core holds a keep-out of 24 x 24 um at x
 146.208 to 170.208 and y 118.560 to 142.560, where the chip places and wires
 its thermal and process monitor. It is a hard placement blockage and a
-routing blockage on M1 to M7, and no strap below M8 crosses it. On route-6
+routing blockage on M1 to M7, and no strap below M8 crosses it. On route-8
 it holds no cell, row or M1 to M7 shape (``make check-floorplan``). The
 block's M8 and M9 straps run over it.
 
@@ -166,19 +167,22 @@ Signals route on M1 to M7 only, and M8 and M9 carry supply alone.
 Static drop
 ~~~~~~~~~~~
 
-The chip allows the block 3% of static drop on each rail. Run full-6
+The chip allows the block 3% of static drop on each rail. Run full-8
 measured the drop below with each rail fed ideally at its M9 pins and with
-the power of the workload test at TT (64.5 mW, of which 52.6 mW is in the
+the power of the workload test at TT (39.8 mW, of which 27.8 mW is in the
 macros). The percentages are of a 0.7 V supply.
 
-====== ================ ======================================= ======
-rail   drop             worst point                             run
-====== ================ ======================================= ======
-VDD    1.60%, 11.2 mV   u_out_buffer0 macro, (143.284, 19.104)  full-6
-VSS    1.50%, 10.5 mV   u_out_buffer0 macro, (143.284, 18.720)  full-6
-====== ================ ======================================= ======
+====== ================ ========================================== ======
+rail   drop             worst point                                run
+====== ================ ========================================== ======
+VDD    0.96%, 6.7 mV    u_solver/load_slew4875, (114.048, 94.230)  full-8
+VSS    1.01%, 7.1 mV    u_solver/held[106] register, (117.855,     full-8
+                        93.960)
+====== ================ ========================================== ======
 
-The release run rel-2 gave the same drop on both rails. The chip's own drop from its bumps to the block's M9 straps is not part
+Release 1.1 (full-6) read 1.60% on VDD and 1.50% on VSS, at the
+u_out_buffer0 macro; with the macro clocks gated, the worst point lies in
+the solver. The chip's own drop from its bumps to the block's M9 straps is not part
 of it and comes on top. The power and the drop are estimates, because the
 macros' power comes only from their typical views and the fixed figures of
 the sign-off limits.
@@ -188,11 +192,11 @@ Clocks
 
 =========== ========================= ==================== ======================= ===========
 clock       period                    relation             mean arrival,           pin cap,
-                                                           SS / TT / FF (full-6)   SS (route-2)
+                                                           SS / TT / FF (full-8)   SS (route-2)
 =========== ========================= ==================== ======================= ===========
-core_clk    909 ps (1.1 GHz at SS),                        252.0 / 190.0 / 156.4   15.6 fF
+core_clk    909 ps (1.1 GHz at SS),                        254.2 / 192.1 / 158.5   15.6 fF
             10 ns in mode shift                            ps
-ring_clk    10 ns (100 MHz)           asynchronous to      86.7 / 65.3 / 53.1 ps   5.0 fF
+ring_clk    10 ns (100 MHz)           asynchronous to      87.9 / 66.2 / 53.8 ps   5.0 fF
                                       core_clk
 =========== ========================= ==================== ======================= ===========
 
@@ -203,9 +207,9 @@ balanced.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
 clocks in both modes, 5% early and late derate on cells and nets, and 10% on
-the macros. On full-6, ``core_clk`` skew was 63.8 ps, the registers on
-port paths lay within 29.2 ps of the mean (limit 45.45 ps, 5% of the
-period), and the worst clock pin slew at TT was 32.9 ps (limit 60 ps).
+the macros. On full-8, ``core_clk`` skew was 59.2 ps, the registers on
+port paths lay within 30.0 ps of the mean (limit 45.45 ps, 5% of the
+period), and the worst clock pin slew at TT was 35.1 ps (limit 60 ps).
 
 Both clocks must run while either reset is held, since the minimum reset
 lengths count their edges.
@@ -347,7 +351,7 @@ every output with 10 fF. The timing models leave the driving cell out, and
 chip timing adds its own drivers.
 
 The worst slack of each port group in mode func is given below, read by
-``make views`` on route-6 with the block's budgets, the routed parasitics
+``make views`` on route-8 with the block's budgets, the routed parasitics
 and no input driver, as the timing models see the ports (the worst of
 every bit, rise and fall in the session's port figures). The models give
 the same figures within 0.01 ps. Setup is at the port group's clock period
@@ -356,19 +360,19 @@ and hold at the same edge.
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
 ports           dir    clock      setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
-rec_tvalid      in     core_clk   +86.2      +195.7     +253.8     +77.2      +47.7      +28.5
-rec_tdata       in     core_clk   +157.1     +269.0     +326.4     +73.1      +42.3      +21.8
-rec_tlast       in     core_clk   +203.7     +287.4     +331.3     +87.4      +50.2      +27.0
-rec_tuser       in     core_clk   +224.4     +302.9     +344.0     +74.6      +46.3      +23.9
-rec_tready      out    core_clk   +244.2     +307.2     +341.2     +189.3     +135.1     +104.7
-cand_ready      in     core_clk   +77.3      +197.9     +264.5     +62.8      +38.1      +24.7
-cand_valid      out    core_clk   +303.7     +380.5     +426.2     +212.7     +147.0     +110.0
-cand_data       out    core_clk   +297.2     +368.9     +409.1     +140.7     +97.4      +73.8
-cand_last       out    core_clk   +358.9     +416.6     +450.0     +171.9     +119.6     +90.2
-ring_in_valid   in     ring_clk   +5517.2    +5643.6    +5715.9    +46.3      +31.6      +21.8
-ring_in_data    in     ring_clk   +5632.3    +5738.8    +5794.2    +31.1      +17.8      +9.8
-ring_out_valid  out    ring_clk   +5810.6    +5860.2    +5889.6    +133.3     +90.0      +64.7
-ring_out_data   out    ring_clk   +5748.2    +5818.4    +5859.2    +140.5     +94.7      +67.9
+rec_tvalid      in     core_clk   +67.8      +184.9     +247.7     +86.7      +52.9      +32.4
+rec_tdata       in     core_clk   +190.5     +289.6     +341.5     +51.1      +25.9      +8.1
+rec_tlast       in     core_clk   +181.1     +268.0     +314.6     +59.3      +35.0      +18.7
+rec_tuser       in     core_clk   +227.6     +302.1     +341.2     +51.7      +26.2      +10.3
+rec_tready      out    core_clk   +252.0     +312.8     +344.6     +182.0     +131.3     +101.6
+cand_ready      in     core_clk   +125.1     +248.2     +315.4     +39.8      +23.6      +13.9
+cand_valid      out    core_clk   +324.6     +398.9     +442.4     +195.3     +132.2     +96.2
+cand_data       out    core_clk   +285.2     +363.3     +408.1     +130.0     +90.6      +68.5
+cand_last       out    core_clk   +374.7     +431.2     +463.8     +159.4     +108.4     +79.0
+ring_in_valid   in     ring_clk   +5588.5    +5697.1    +5758.9    +68.9      +43.2      +30.1
+ring_in_data    in     ring_clk   +5668.0    +5768.0    +5822.9    +43.5      +24.1      +12.4
+ring_out_valid  out    ring_clk   +5793.7    +5849.0    +5881.2    +148.2     +100.1     +71.8
+ring_out_data   out    ring_clk   +5760.2    +5825.5    +5862.8    +136.1     +91.9      +66.3
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
 
 All figures are in ps. ``cand_ready`` and ``rec_tvalid`` are the tightest
@@ -394,14 +398,14 @@ chains                              clock      length   scan_out shows
 =================================== ========== ======== ==================
 
 The lengths are those of ``make check-floorplan`` and ``make
-check-scan-shift`` on route-6, and the latter shifted all 16 chains through
+check-scan-shift`` on route-8, and the latter shifted all 16 chains through
 the final netlist at 10 ns.
 
 The chains shift with ``scan_en`` high and both clocks at 10 ns (100 MHz),
 the period of mode shift. A full load takes 530 cycles. ``scan_en`` also
 drives the test enable of every clock gate and holds every gate open during
-shift. Mode shift closed on full-6 with hold slack of +14.8 ps at SS and
-+5.3 ps at FF.
+shift. Mode shift closed on full-8 with hold slack of +27.1 ps at SS and
++1.8 ps at FF.
 
 In mode shift ``scan_en`` is timed like the chain ports, with 4 ns from the
 mean clock arrival and 0 ns for hold, against each clock into the scan
@@ -463,7 +467,7 @@ its clock-to-output but no budget.
 
 ``make views`` reads every model back under a chip-level wrapper that
 applies the block's own external arrivals and delays, port by port. On
-route-6 every arc of both modes (948 in func, 1,084 in shift) agreed with
+route-8 every arc of both modes (948 in func, 1,084 in shift) agreed with
 the block's own timing within 0.01 ps at SS, TT and FF, against a tolerance
 of 3 ps, and a copy with one setup arc 10 ps late failed as it must (``make
 check-models-broken``). The comparison shows that the block's figures reach
@@ -486,7 +490,7 @@ These figures are estimates:
   and are the same at both corners
 
 The GDS holds the macros as empty cells, since the kit has no layout of
-them, and DRC and LVS read them as their LEF pins. On full-6 the DRC deck ran on
+them, and DRC and LVS read them as their LEF pins. On full-8 the DRC deck ran on
 54 of the die's 270 windows, and LVS traced metal and vias to the cell pins
 without extracting devices, since the kit has no LVS deck.
 

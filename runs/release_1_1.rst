@@ -1,5 +1,5 @@
 Release 1.1: clean build route-6, sign-off run full-6, release run rel-2
-======================================================================
+========================================================================
 
 Release 1.1 keeps release 1.0's RTL and fixes the hand-off views (timing
 models, abstract, ``scan_en`` in mode shift, committed views). Its layout
@@ -42,7 +42,7 @@ GDS           159
 views         176             see below
 ============= =============== ==========================================
 
-Every stage report's figure above comes from build/flow/*.txt of the
+Every stage report's figure above comes from ``build/flow/*.txt`` of the
 build (``5_place.txt``, ``6_cts.txt``, ``7_global.txt``,
 ``7_global_repair.txt``, ``7_route.txt``, ``8_eco.txt``); the cell counts
 and the utilization of the route and repair stages leave fillers out.

@@ -32,13 +32,13 @@ clock tree   716 hold buffers; chains restitched        3,938 hold buffers
              cells, setup +9.3 ps, hold +4.8 ps at FF
 global route no overflow (16.73% usage); 107 hold        no overflow (16.28%); 320 hold buffers;
              buffers; setup +4.8 ps, hold +6.0 ps at FF  setup +2.4 ps, hold -0.8 ps at FF
-detailed     48 minutes, peak 22.1 GB, 0 markers;        52 minutes, peak 22.2 GB, 0 markers;
-route        setup +28.0 ps, hold +2.6 ps at FF          setup +27.9 ps, hold -4.7 ps at FF
-repair round 5 hold buffers, 0 markers; 61,190 cells,    25 hold buffers; 64,552 cells, 60.2%
-             59.2%; setup +28.0 ps, hold +1.8 ps at FF  setup +27.8 ps, hold +5.3 ps at FF
+routing      48 minutes, peak 22.1 GB, 0 markers;        52 minutes, peak 22.2 GB, 0 markers;
+             setup +28.0 ps, hold +2.6 ps at FF          setup +27.9 ps, hold -4.7 ps at FF
+repair round 5 hold buffers, 0 markers; setup +28.0 ps,  25 hold buffers; setup +27.8 ps,
+             hold +1.8 ps at FF; 61,190 cells (59.2%)    hold +5.3 ps at FF; 64,552 cells (60.2%)
 ============ ========================================== ==========================================
 
-Figures are those of the stage reports (build/flow/*.txt), fillers left
+Figures are those of the stage reports (``build/flow/*.txt``), fillers left
 out. Each macro's gate took its clock lead at the tree stage
 (``macro clock u_... from ..., 203.4 to 226.1 ps, target 226.5 ps``).
 
@@ -154,18 +154,18 @@ that change was not split further.
 Hold buffers
 ------------
 
-=============================== ================= =================
-figure                          route-6 (1.1)     route-8 (1.2)
-=============================== ================= =================
-hold buffers inserted: tree,    3,938, 320, 25    716, 107, 5
+================================= ================= =================
+figure                            route-6 (1.1)     route-8 (1.2)
+================================= ================= =================
+hold buffers inserted: tree,      3,938, 320, 25    716, 107, 5
 global route, repair round
-hold buffers in the layout      4,285             828
+hold buffers in the layout        4,285             828
 (``hold<N>``, BUFx2_ASAP7_75t_R)
-their area, um2 (0.0729 each)   312.4             60.4
-their power at TT, mW           0.094             0.013
-cells in the layout             61,530            58,168
-cell area, um2                  8,408.9           8,169.8
-=============================== ================= =================
+their area, um2 (0.0729 each)     312.4             60.4
+their power at TT, mW             0.094             0.013
+cells in the layout               61,530            58,168
+cell area, um2                    8,408.9           8,169.8
+================================= ================= =================
 
 The counts in the layout are the database's ``hold<N>`` instances, as
 ``scripts/power_groups.tcl`` counts them; cells and area are sign-off's
