@@ -714,8 +714,8 @@ release sign-off run rel-2 passed.
 Release 1.2 is layout route-8: the clean build of commit 9170495, which
 gates every macro clock pin and stitches the scan chains again after the
 clock tree, with its repair round run again at commit 369d8fe, and its
-views committed at da61f2e. Its sign-off run full-8 passed, with the bench
-of release 1.1.
+views committed at da61f2e. Its sign-off run full-8 and its release
+sign-off run rel-3 passed, with the bench of release 1.1.
 
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:

@@ -92,9 +92,13 @@ the same clean tree and build, with an empty environment and HOME::
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mfr: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-The release run rel-3 (``signoff run --release``) followed on the same
-build, comparing the figures that full-8 had just written; it was still
-running when this record was written.
+The release run rel-3 (``signoff run --release --out build/signoff/rel
+-j 8``) followed on the same build, comparing the figures that full-8 had
+just written::
+
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mfr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 A combined ``--release --record`` run is refused by the command ("CI and
 releases compare figures with the record; write it in a run of its own").

@@ -19,9 +19,9 @@ were then committed (da61f2e). The design is **signed off** at level
 `mfr`: sign-off run full-8 (`--record`) ended `SIGNOFF PASS mfr: 28
 passed` with no pending item and the committed views equal to the ones
 just built (`rebuilt`, 13 of 13), every project check passed on the routed
-database with each broken twin rejected; the release run rel-3
-(`signoff run --release`) was running on the same build when this was
-written (runs/release_1_2.rst). Release 1.2 gates
+database with each broken twin rejected, and the release run rel-3
+(`signoff run --release`) ended `SIGNOFF PASS mfr: 29 passed`
+(runs/release_1_2.rst). Release 1.2 gates
 every macro clock pin by its port's enable and stitches the scan chains
 again after the clock tree: on the workload at TT the block draws
 39.8 mW instead of release 1.1's 64.7 mW, and the layout holds 828 hold
