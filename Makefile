@@ -46,9 +46,9 @@ $(BUILD)/3_pdn.hash: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/4_scan.hash: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD)/3_pdn.odb $(LOAD) flow/scan.tcl scripts/scan_swap.tcl scripts/hierarchy.tcl,)
 $(BUILD)/5_1_global.hash: $(BUILD)/4_scan.odb FORCE
-	$(call stamp,$(BUILD)/4_scan.odb $(SDC) $(LOAD) flow/global_place.tcl,)
+	$(call stamp,$(BUILD)/4_scan.odb $(SDC) $(LOAD) flow/global_place.tcl scripts/spare_cells.tcl scripts/spare_plan.tcl,)
 $(BUILD)/5_place.hash: $(BUILD)/5_1_global.odb FORCE
-	$(call stamp,$(BUILD)/5_1_global.odb $(SDC) $(LOAD) flow/place.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl scripts/hierarchy.tcl flow/check_place.tcl flow/flow_checks.tcl,)
+	$(call stamp,$(BUILD)/5_1_global.odb $(SDC) $(LOAD) flow/place.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl scripts/clock_trace.tcl scripts/hierarchy.tcl flow/check_place.tcl flow/flow_checks.tcl,)
 
 # synthesis
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.hash
@@ -96,7 +96,7 @@ eco: $(BUILD)/8_eco.odb
 final: $(FINAL)/final.gds
 
 $(BUILD)/6_cts.hash: $(BUILD)/5_place.odb FORCE
-	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl scripts/scan_restitch.tcl scripts/hierarchy.tcl,)
+	$(call stamp,$(BUILD)/5_place.odb $(SDC) $(LOAD) flow/cts.tcl scripts/scan_restitch.tcl scripts/clock_trace.tcl scripts/hierarchy.tcl,)
 $(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb $(SDC) $(LOAD) flow/route.tcl,)
 $(BUILD)/8_eco.hash: $(BUILD)/7_route.odb FORCE
@@ -162,7 +162,8 @@ clean-flow:
 # one that CHECK_DB names, and has a twin that breaks a copy and must fail
 .PHONY: check-fanout check-fanout-broken check-stage-slack check-stage-slack-broken \
 	check-vt-mix check-vt-mix-broken check-latency check-latency-broken \
-	check-reset-x check-reset-x-broken check-scan-shift check-scan-shift-broken checks checks-broken
+	check-reset-x check-reset-x-broken check-scan-shift check-scan-shift-broken check-spares \
+	check-spares-broken checks checks-broken
 
 CHECKS := $(BUILD)/checks
 
@@ -273,9 +274,19 @@ check-reset-x-broken: $(BUILD)/1_synth.odb $(CELL_MODELS)
 	sed -e "s/\.rst_n_in(core_rst_n)/.rst_n_in(1'b1)/" $(SYNTH_NETLIST) > $(CHECKS)/broken_reset.v
 	$(call must_fail,reset x check,$(MAKE) --no-print-directory check-reset-x RESET_NETLIST=$(CHECKS)/broken_reset.v CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/reset_x.log)
 
-checks: check-fanout check-stage-slack check-vt-mix check-latency check-reset-x check-scan-shift
+# spare cells: every one in its place, tied and unloaded, and every register
+# near a complete cluster, on the newest of the final and placed databases
+check-spares: $(BUILD)/5_place.odb
+	CHECK_DB=$(NEWEST_DB) $(OPENROAD) -log $(BUILD)/check_spares.log scripts/check_spares.tcl
+
+# one cluster removed and one spare input moved onto a register's net
+check-spares-broken: $(BUILD)/5_place.odb
+	BREAK=spares BREAK_DB=$(NEWEST_DB) $(OPENROAD) -log $(BUILD)/break_spares.log scripts/break_checks.tcl
+	$(call must_fail,spare cell check,CHECK_DB=$(BUILD)/broken_spares.odb $(OPENROAD) -log $(BUILD)/check_spares_broken.log scripts/check_spares.tcl,$(BUILD)/check_spares_broken.log)
+
+checks: check-fanout check-stage-slack check-vt-mix check-latency check-reset-x check-scan-shift check-spares
 checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken check-latency-broken \
-	check-reset-x-broken check-scan-shift-broken
+	check-reset-x-broken check-scan-shift-broken check-spares-broken
 
 # hand-off views from the final layout: abstract, netlists and parasitics in
 # one session, then each timing corner and mode in a session of its own; the
@@ -287,7 +298,7 @@ LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan
 	flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/check_place.tcl flow/flow_checks.tcl \
 	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl scripts/count_cells.tcl \
 	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl \
-	scripts/scan_restitch.tcl
+	scripts/scan_restitch.tcl scripts/clock_trace.tcl scripts/spare_cells.tcl scripts/spare_plan.tcl
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)
 VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
 views: $(FINAL)/final.gds

@@ -566,6 +566,20 @@ Release 1.2 (layout route-8, sign-off run full-8) draws 39.8 mW on the
 workload at TT, of which the macros' Liberty power is 5.82 mW; both
 targets are met.
 
+Hold margin
+~~~~~~~~~~~
+
+From release 1.3 the released layout keeps at least 6 ps of hold slack at
+FF in both modes, at the block's own sign-off. Flat timing at the chip
+level has read hold inside a block 4 to 6 ps worse than the block alone
+(the block's boundary and its neighbours' loads and clock arrivals), and
+the chip is timed flat. The flow repairs hold to 15 ps after the clock
+tree and after global routing. On the routed layout a repair round runs
+while any hold slack reads under 9 ps (6 ps and the flow's 3 ps from
+sign-off's extraction), repairs to 12 ps and routes the changed nets
+again, up to three rounds. The sign-off configuration holds the figure
+``hold_slack_ns`` to at least 0.006 as a goal, so a run below it fails.
+
 Resets
 ------
 
@@ -665,6 +679,71 @@ the core area less the 24 x 24 um keep-out in the north-east corner. The
 keep-out is a hard placement blockage and a routing blockage on M1 to M7,
 and no strap below M8 crosses it. Signals route on M1 to M7, and M8 and M9
 carry power.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers hold spare cells, so that a small logic
+change can be made in the metal layers alone. They sit in 63 clusters on a
+grid of 16.8 x 17.28 um over the standard-cell area, each cluster two rows
+high and about 4 um wide. Each cluster holds:
+
+=============== ===== ===========================================================
+cell (LVT)      count use in a late change
+=============== ===== ===========================================================
+INVx2           2     invert an enable, a select or a polarity
+BUFx2           1     drive a longer net, or delay a path for hold
+NAND2x1         2     gate an enable, add a term to a condition
+NOR2x1          2     the same, for active-low terms
+AOI22x1         1     a 2:1 multiplexer with an inverted select, or an AND-OR term
+OAI22x1         1     the same in OR-AND form
+NAND4xp75       2     detect all ones in four bits of a count
+NOR4xp75        1     combine up to four detections, or a 4-input OR
+XOR2x1          1     a compare or a toggle
+SDFHx1          1     one register
+TIELOx1         2     ties for the cluster's inputs, one a row
+=============== ===== ===========================================================
+
+A 16-bit counter that must stop at its maximum needs four NAND4 and one
+NOR4 for the all-ones detect and one gate for the enable, so two
+neighbouring clusters hold such a change. The cells are LVT, the Vt of the
+flow's registers and buffers, at the drives of the delay figures below.
+
+Every spare input is tied low through its row's tie cell, so no output
+toggles, and every output is left unconnected. The spare register is
+clocked from a leaf of the core_clk tree, since an unclocked register would
+leave its data pin without a clock. Its data, scan-enable and scan-in
+inputs are tied low, so its output is constant, and it is on no scan chain:
+a change that uses it then leaves every chain and its test patterns as they
+are. Spare cells are named by cluster column, row, type and index (for
+example ``spare_3_5_nand4_1``), and the tie nets ``spare_3_5_lo_0`` and
+``_1``.
+
+The flow places the clusters as fixed cells before global placement, so
+the placer works around them. Clusters stay 2 um clear of the macros and
+the keep-out and out of the pin channels between facing macros, which the
+macros' pin nets and hold buffers need. A grid point whose cluster would
+touch one of those moves to the nearest clear place within half a pitch,
+or is dropped. Spare gates, ties and tie nets are ``dont_touch``, and the
+register becomes so once the clock tree is built, so that sizing,
+buffering, cloning, hold repair and the repair rounds never use, move or
+remove them.
+
+The grid follows from the delay that an ECO may add. A change that takes a
+register's output to a spare NAND2 and inverter and back to a register adds
+41.5 ps at SS when each of the two nets is 20 um long, and 107 ps at 60 um
+(``tools/spare_wire_delay.tcl``, with the platform's 0.173 fF/um signal
+wire). About 40 ps, under 5% of the period, is the budget, so every
+register outside a pin channel lies within 20 um (Manhattan, centre to
+centre) of a complete cluster. The grid pitch of 16.8 x 17.28 um gives at
+most 19.7 um from any point outside the channels. A register inside a pin
+channel lies within 60 um, the channel's depth from the nearest cluster
+at its mouth, where a change costs about 107 ps.
+
+The 63 clusters hold 882 spare cells and 126 ties, about 1.5% of the
+placed cells, in about 130 um2 (1.6% of the cell area). Their leakage and
+the spare registers' clock power are given in the run record of release
+1.3.
 
 Derivation of the main sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

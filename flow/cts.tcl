@@ -116,6 +116,14 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# spare flip-flops, now on leaves of the tree, become dont_touch like the
+# other spare cells (a dont_touch register stops the tree builder, ODB-0370)
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # macros on the register tree
 # each macro's buffer sits beside its gates and taps the ungated tree at one
 # of the nets whose drivers lie nearest; of those, the tap that clocks the

@@ -9,88 +9,63 @@ stage_report 8_eco_start [clock_figures]
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
-set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
-set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
-# the counts below need the checks' own set-up, which the report does first
-# (max_fanout_violation_count crashes without it)
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set slews [sta::max_slew_violation_count]
-set capacitances [sta::max_capacitance_violation_count]
-set fanouts [sta::max_fanout_violation_count]
-set clock_slews [repair_clock_slew 60 0]
-
-# registers whose clock pins hang on an upper level of a tree, among its
-# buffers; one 74 um from its BUFx24 driver kept that net at 64 ps at TT
-# against the 60 ps limit (route-3)
-set stray {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_[0-9]} [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend stray $iterm
-    }
-  }
-}
-puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout violations, %d clock drivers over 60 ps, %d registers on upper tree levels" \
-  $setup $hold $slews $capacitances $fanouts $clock_slews [llength $stray]]
 set changed 0
 set markers 0
+set rounds 0
 
-# a driver's own output can read over the slew limit while every load of
-# its net reads under it: on route-7 an INVx1 into a field buffer data pin
-# (u_unpacker/_2506_) read 203.4 ps at its output at SS and under 195 ps at
-# the macro pin, so the load-side sizing above left it and sign-off failed
-# it. Such drivers take the next larger size of their family and Vt
-proc upsize_output_slew_drivers {limit} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "output"} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} continue
-    set driver [$iterm getInst]
-    if {![[$driver getMaster] isBlock] && ![string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
-    }
-  }
-  set resized 0
-  foreach driver $drivers {
-    set master [$driver getMaster]
-    if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} [$master getName] -> family vt]} continue
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach other [$lib getMasters] {
-        set name [$other getName]
-        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_${vt}\$" $name] || [regexp {x1p|xp} $name]} continue
-        if {[$other getWidth] > [$master getWidth] && ($best eq "" || [$other getWidth] < [$best getWidth])} {
-          set best $other
-        }
+# repair rounds
+# a round runs on any miss of setup, slew, capacitance, fanout or
+# clock-pin slew, or on hold under eco_hold_trigger at either corner, which
+# keeps the sign-off bar of 6 ps at FF and the flow's 3 ps difference from
+# sign-off's extraction; cells that repair adds or moves get their nets
+# rerouted, and the rest of the wiring stays. Each round is judged on a new
+# extraction, up to eco_rounds
+while 1 {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
+  # the counts below need the checks' own set-up, which the report does
+  # first (max_fanout_violation_count crashes without it)
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set slews [sta::max_slew_violation_count]
+  set capacitances [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  set clock_slews [repair_clock_slew 60 0]
+
+  # registers whose clock pins hang on an upper level of a tree, among its
+  # buffers; one 74 um from its BUFx24 driver kept that net at 64 ps at TT
+  # against the 60 ps limit (route-3). Spare flip-flops are dont_touch and
+  # keep their pin where it is
+  set stray {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_[0-9]} [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend stray $iterm
       }
     }
-    if {$best ne ""} {
-      replace_cell [$driver getName] [$best getName]
-      puts "output slew: [$driver getName] [$master getName] to [$best getName]"
-      incr resized
-    }
   }
-  puts "output slew: [llength $drivers] drivers over $limit ps at their outputs, $resized resized"
-  return $resized
-}
+  puts [format "routed (round %d): setup %.1f ps, hold %.1f ps, %d slew, %d capacitance and %d fanout violations, %d clock drivers over 60 ps, %d registers on upper tree levels" \
+    $rounds $setup $hold $slews $capacitances $fanouts $clock_slews [llength $stray]]
+  if {!($setup < 0 || $hold < $eco_hold_trigger || $slews || $capacitances || $fanouts || $clock_slews || [llength $stray])} {
+    break
+  }
+  if {$rounds >= $eco_rounds} {
+    puts "repair round: $rounds rounds run, misses left for sign-off to judge"
+    break
+  }
+  incr rounds
 
-# repair round
-# on any miss of setup, hold, slew, capacitance, fanout or clock-pin slew;
-# cells that repair adds or moves get their nets rerouted, and the rest of
-# the wiring stays
-if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $clock_slews || [llength $stray]} {
   remove_fillers
+  array unset place
+  array unset master
   foreach inst [$block getInsts] {
     set place($inst) [$inst getLocation]
     set master($inst) [$inst getMaster]
   }
   global_route -start_incremental
   for {set pass 1} {$pass <= 3 && [upsize_slew_drivers 195]} {incr pass} {}
-  for {set pass 1} {$pass <= 3 && [upsize_output_slew_drivers 195]} {incr pass} {}
+  for {set pass 1} {$pass <= 3 && [upsize_slew_drivers 195 1 output]} {incr pass} {}
 
   # repair_design reads no routed parasitics (EST-0027), and its estimate
   # lies above the extraction, so it runs only for misses that sizing cannot
@@ -189,12 +164,17 @@ if {$setup < 0 || $hold < 0 || $slews || $capacitances || $fanouts || $clock_sle
   }
   filler_placement [concat $filler_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
   check_placement -verbose
+  global_connect
+  if {$markers} break
+  routed_parasitics $build/8_eco.spef
 }
 global_connect
 
 write_db $build/8_eco.odb
-routed_parasitics $build/8_eco.spef
-stage_report 8_eco [concat [clock_figures] [list changed_cells $changed router_markers $markers]]
+if {!$rounds} {
+  routed_parasitics $build/8_eco.spef
+}
+stage_report 8_eco [concat [clock_figures] [list repair_rounds $rounds changed_cells $changed router_markers $markers]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 if {$markers} {

@@ -15,6 +15,10 @@ foreach {corner code} {slow SS fast FF} {
   }
 }
 source $platform/liberty_suppressions.tcl
+# global_connect names each dont_touch spare cell that it passes over; the
+# spare cell script connects their supply pins itself, and the flow's stop
+# checks every supply pin
+suppress_message ODB 383
 
 # once the tree is built, the SDC picks each port budget's reference
 # register at the mean clock arrival, so wire parasitics must be in place
@@ -168,23 +172,34 @@ proc useful_skew {} {
   return $skewed
 }
 
-# drivers of pins over the limit, one size up in their family and Vt;
-# returns the number of drivers over the limit. repair_design can leave such
-# a net as it was (the AO21 on the input of the s1_lane[60] copies) and reads
-# no routed parasitics (EST-0027). Clock pins and clock gates are left to the
-# tree and to repair_clock_slew
-proc upsize_slew_drivers {limit {resize 1}} {
+# drivers over the slew limit, one size up in their family and Vt; returns
+# the number of drivers over the limit
+# side input: the drivers of input pins over the limit. repair_design can
+# leave such a net as it was (the AO21 on the input of the s1_lane[60]
+# copies) and reads no routed parasitics (EST-0027)
+# side output: cells whose own output reads over the limit while every load
+# of the net reads under it. On route-7 an INVx1 into a field buffer data
+# pin (u_unpacker/_2506_) read 203.4 ps at its output at SS and under 195 ps
+# at the macro pin, so the load-side sizing left it and sign-off failed it
+# Clock pins and clock gates are left to the tree and to repair_clock_slew;
+# macros and dont_touch cells (the spare cells) are never resized
+proc upsize_slew_drivers {limit {resize 1} {side input}} {
   set drivers {}
   foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin direction] ne $side} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
-    set driver [net_driver [$iterm getNet]]
-    if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]] && [lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
+    if {$iterm eq "NULL"} continue
+    if {$side eq "input"} {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} continue
+      set driver [net_driver [$iterm getNet]]
+    } else {
+      set driver [$iterm getInst]
     }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]
+        || [string match ICG* [[$driver getMaster] getName]] || [lsearch -exact $drivers $driver] >= 0} continue
+    lappend drivers $driver
   }
   if {!$resize} {
     return [llength $drivers]
@@ -205,11 +220,11 @@ proc upsize_slew_drivers {limit {resize 1}} {
     }
     if {$best ne ""} {
       replace_cell [$driver getName] [$best getName]
-      puts "slew: [$driver getName] [$master getName] to [$best getName]"
+      puts "slew ($side): [$driver getName] [$master getName] to [$best getName]"
       incr resized
     }
   }
-  puts "slew: [llength $drivers] drivers over $limit ps, $resized resized"
+  puts "slew ($side): [llength $drivers] drivers over $limit ps, $resized resized"
   return [llength $drivers]
 }
 

@@ -58,6 +58,27 @@ set reset_synchronizers {u_core_reset u_ring_reset}
 # placement
 set place_density 0.62
 
+# spare cells for metal-only changes (specification, Spare cells): two-row
+# clusters on a grid over the standard-cell area, outside the macros and
+# the keep-out with a halo, and outside the pin channels; every register
+# outside a channel within spare_distance (Manhattan) of a complete cluster,
+# and every register in a channel within spare_channel_distance
+set spare_pitch_x 16.8
+set spare_pitch_y 17.28
+set spare_halo 2.0
+set spare_distance 20.0
+set spare_channel_distance 60.0
+set spare_tie TIELOx1_ASAP7_75t_L
+# type, cell and count in each row of a cluster
+set spare_rows {
+  {sdff SDFHx1_ASAP7_75t_L 1 nand4 NAND4xp75_ASAP7_75t_L 2 nor4 NOR4xp75_ASAP7_75t_L 1}
+  {inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2
+   aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1}
+}
+proc is_spare {inst} {
+  string match spare_* [$inst getName]
+}
+
 # ports
 set port_buffer BUFx4_ASAP7_75t_L
 
@@ -68,7 +89,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 set macro_clock_lead 50
 set macro_clock_taps 6
 set skew_spare 100
@@ -87,10 +108,17 @@ set slew_margin 12
 set cap_margin 15
 set slew_target [expr {$transition_limit * (1 - $slew_margin / 100.0)}]
 
-# repair round on the routed layout, whose extraction differs slightly from
-# the sign-off one
+# repair rounds on the routed layout, whose extraction differs slightly
+# from the sign-off one (specification, Hold margin): flat timing at the
+# chip level has read hold inside a block 4 to 6 ps worse than the block
+# alone, so the released layout keeps 6 ps at FF; a round runs while hold
+# reads under eco_hold_trigger (the 6 ps and 3 ps for the difference
+# between the flow's extraction and sign-off's) and repairs to
+# eco_hold_margin, up to eco_rounds rounds
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 12
+set eco_hold_trigger 9
+set eco_rounds 3
 
 # final views, where the sign-off configuration reads them
 set final_dir $::env(PROJECT_ROOT)/build/mfr

@@ -156,6 +156,47 @@ switch $kind {
     [$inst findITerm SE] connect $low
     puts "break: [$inst getName] on chain 5 holds its scan enable low"
   }
+  spares {
+    # one cluster removed, and one input of a spare in another moved from
+    # its tie onto a register's output net
+    set victims {}
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {[string match spare_*_* [$inst getName]] && [regexp {^(spare_\d+_\d+)_} [$inst getName]] } {
+        regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster
+        dict lappend victims $cluster $inst
+      }
+    }
+    if {[dict size $victims] < 2} {
+      error "break: fewer than two spare clusters in $source_db"
+    }
+    set clusters [lsort -dictionary [dict keys $victims]]
+    set removed [lindex $clusters [expr {[llength $clusters] / 2}]]
+    foreach inst [dict get $victims $removed] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isSpecial]} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    set logic ""
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set logic [[$inst findITerm QN] getNet]
+        if {$logic ne "NULL"} break
+      }
+    }
+    set gate [$block findInst [lindex $clusters 0]_nand2_0]
+    if {$logic eq "" || $logic eq "NULL" || $gate eq "NULL"} {
+      error "break: no register net or no spare NAND2 in $source_db"
+    }
+    $gate setDoNotTouch 0
+    [$gate findITerm A] disconnect
+    [$gate findITerm A] connect $logic
+    puts "break: cluster $removed removed, [$gate getName]/A moved onto [$logic getName]"
+  }
   default {
     error "break: unknown kind $kind"
   }

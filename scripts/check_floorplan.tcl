@@ -231,33 +231,16 @@ result macros [expr {$placed_macros == [dict size $macros] && ![llength $macro_f
 # scan chains
 source $::env(PROJECT_ROOT)/scripts/hierarchy.tcl
 
+source $::env(PROJECT_ROOT)/scripts/clock_trace.tcl
+# the port that a clock or enable net comes from, or what stopped the trace
 proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return "undriven"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return $master
-    }
+  lassign [clock_trace $net] status root
+  switch $status {
+    port {return $root}
+    undriven {return "undriven"}
+    driven {return $root}
+    default {return "too deep"}
   }
-  return "too deep"
 }
 
 # scan elements that a net reaches through buffers and inverters
@@ -290,9 +273,10 @@ proc scan_loads {net} {
   return $found
 }
 
+# spare flip-flops join no chain (specification, Spare cells)
 set scan_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     dict set scan_flops [$inst getName] 0
   }
 }

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Draw a placed or routed DEF as a PNG, with standard cells coloured by unit.
+"""Draw a placed or routed DEF as a PNG, with standard cells coloured by unit
+and each spare cell cluster (cells named spare_<column>_<row>_*) drawn in
+black inside a red frame.
 
 usage: layout_picture.py DEF PNG [WIDTH_PX]
 """
@@ -24,6 +26,8 @@ UNITS = [
 OTHER = (150, 150, 150)
 MACRO = (60, 60, 60)
 KEEPOUT = (255, 215, 0)
+SPARE = (0, 0, 0)
+SPARE_FRAME = (230, 0, 0)
 
 
 def lef_sizes(paths):
@@ -77,10 +81,17 @@ def main():
 
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
     macros = []
+    clusters = {}
     for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
         w, h = sizes.get(master, (0.0, 0.0))
         if master.startswith("fake"):
             macros.append((float(x) / units, float(y) / units, w, h))
+            continue
+        cluster = re.match(r"spare_\d+_\d+_", name)
+        if cluster:
+            box = clusters.setdefault(cluster[0], [float("inf"), float("inf"), 0.0, 0.0])
+            x0, y0 = float(x) / units, float(y) / units
+            box[:] = [min(box[0], x0), min(box[1], y0), max(box[2], x0 + w), max(box[3], y0 + h)]
             continue
         if master.startswith(("TAPCELL", "FILLER", "DECAP", "TIE")):
             continue
@@ -89,6 +100,16 @@ def main():
         paint(float(x) / units, float(y) / units, w, h, colour)
     for x, y, w, h in macros:
         paint(x, y, w, h, MACRO)
+
+    # spare clusters: the cells' box in black, framed 1.5 um out, 2 px wide
+    line = 2.0 / scale
+    for x0, y0, x1, y1 in clusters.values():
+        paint(x0, y0, x1 - x0, y1 - y0, SPARE)
+        fx0, fy0, fx1, fy1 = x0 - 1.5, y0 - 1.5, x1 + 1.5, y1 + 1.5
+        paint(fx0, fy0, fx1 - fx0, line, SPARE_FRAME)
+        paint(fx0, fy1 - line, fx1 - fx0, line, SPARE_FRAME)
+        paint(fx0, fy0, line, fy1 - fy0, SPARE_FRAME)
+        paint(fx1 - line, fy0, line, fy1 - fy0, SPARE_FRAME)
 
     write_png(png_path, image)
 

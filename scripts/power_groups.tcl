@@ -58,6 +58,8 @@ proc group_of {inst master} {
   set name [$inst getName]
   if {[$master isBlock]} {
     return macro
+  } elseif {[string match spare_* $name]} {
+    return spare_cell
   } elseif {[regexp {^(SDFH|DFFH)} $cell]} {
     return register
   } elseif {[dict exists $tree $name]} {
@@ -129,8 +131,8 @@ foreach {sta_inst group internal} $clocked {
 
 set report [open $::env(REPORT) w]
 puts $report "group\tcount\tinternal_mw\tswitching_mw\tleakage_mw\tclock_pin_mw"
-foreach group {macro register clock_tree hold_buffer logic repair_buffer port_buffer filler_tap_tie} {
-  set values [list $group [dict get $groups $group,count]]
+foreach group {macro register clock_tree hold_buffer logic repair_buffer port_buffer filler_tap_tie spare_cell} {
+  set values [list $group [expr {[dict exists $groups $group,count] ? [dict get $groups $group,count] : 0}]]
   foreach part {internal switching leakage clock} {
     lappend values [format %.4f [expr {([dict exists $groups $group,$part] ? [dict get $groups $group,$part] : 0.0) * 1e3}]]
   }

@@ -120,25 +120,15 @@ proc trace_chain {chain} {
 # each register's leaf is its clock net, and its gate the nearest clock gate
 # above it, or the port on the ungated tree; the nodes above a leaf are kept
 # for the reconvergence credit of each link
+source $::env(PROJECT_ROOT)/scripts/clock_trace.tcl
 proc clock_nodes {net} {
-  set nodes {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_iterm $net]
-    if {$driver eq ""} {
-      return $nodes
-    }
-    set inst [$driver getInst]
-    lappend nodes [$inst getName]/[[$driver getMTerm] getName]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "scan restitch: clock net [$net getName] is driven by $master"
-    }
+  lassign [clock_trace $net] status root nodes
+  switch $status {
+    port {return $nodes}
+    undriven {error "scan restitch: clock net $root has no driver"}
+    driven {error "scan restitch: a clock net is driven by $root"}
+    default {error "scan restitch: clock trace too deep"}
   }
-  error "scan restitch: clock trace too deep"
 }
 
 estimate_parasitics -placement

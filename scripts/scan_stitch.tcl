@@ -1,33 +1,15 @@
 set block [ord::get_db_block]
 
 # clock root of a register, through clock gates, buffers and inverters
+source $::env(PROJECT_ROOT)/scripts/clock_trace.tcl
 proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "clock net [$net getName] is driven by $master"
-    }
+  lassign [clock_trace $net] status root
+  switch $status {
+    port {return $root}
+    undriven {error "clock net $root has no driver"}
+    driven {error "clock net [$net getName] is driven by $root"}
+    default {error "clock trace too deep"}
   }
-  error "clock trace too deep"
 }
 
 proc position {inst} {
@@ -47,11 +29,12 @@ proc is_synchronizer {inst} {
   string match sync_cell* [parent_module $inst]
 }
 
-# registers by domain
+# registers by domain; spare flip-flops join no chain, so that a
+# metal-only change that uses one leaves every chain as it is
 set registers(core_clk) {}
 set registers(ring_clk) {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![info exists registers($root)]} {
     error "[$inst getName] is clocked from $root"

@@ -91,3 +91,9 @@ built = "build/views/*.sdc"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+# the released layout keeps 6 ps of hold at every corner in both modes,
+# for the 4 to 6 ps that flat timing at the chip level reads worse
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
