@@ -355,3 +355,13 @@ signoff: final
 	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
 	exit $$status
 
+# scan_en tree in mode shift on the final layout with the sign-off run's
+# parasitics, one corner a session
+.PHONY: scan-en-figures
+scan-en-figures:
+	@mkdir -p build/checks
+	for corner in SS TT FF; do \
+	  CHECK_DB=$(FINAL)/final.odb CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CORNER=$$corner \
+	    REPORT=build/checks/scan_en_$$corner.txt \
+	    $(OPENROAD) -log build/checks/scan_en_$$corner.log scripts/scan_en_figures.tcl || exit 1; \
+	done
