@@ -304,6 +304,11 @@ VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:
 views: $(FINAL)/final.gds
 	@test -n "$(LAYOUT_COMMIT)" || { echo "views: no commit found for the layout's inputs"; exit 1; }
 	@mkdir -p $(VIEWS)/work
+	# what the views read from outside the repository, so that a later
+	# difference can be told apart as the layout's or the tools'
+	{ openroad -version; echo 'puts "tcl [info patchlevel]"' | tclsh; \
+	  sha256sum $(FINAL)/final.def /opt/signoff/sdc.tcl $(KIT)/rcx_patterns.rules \
+	    $(KIT)/liberty_suppressions.tcl $(KIT)/lib/NLDM/*; } > $(VIEWS)/inputs.txt
 	cp $(FINAL)/final.gds $(VIEWS)/mfr.gds
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
 	sed -i '1i # mfr abstract, written by flow/views.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)' $(VIEWS)/mfr.lef
