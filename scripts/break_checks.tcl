@@ -160,10 +160,8 @@ switch $kind {
     # one cluster removed, and one input of a spare in another moved from
     # its tie onto a register's output net
     set victims {}
-    set moved ""
     foreach inst [$block getInsts] {
-      if {[string match spare_*_* [$inst getName]] && [regexp {^(spare_\d+_\d+)_} [$inst getName]] } {
-        regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster
+      if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
         dict lappend victims $cluster $inst
       }
     }
@@ -173,9 +171,13 @@ switch $kind {
     set clusters [lsort -dictionary [dict keys $victims]]
     set removed [lindex $clusters [expr {[llength $clusters] / 2}]]
     foreach inst [dict get $victims $removed] {
+      $inst setDoNotTouch 0
+    }
+    foreach inst [dict get $victims $removed] {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isSpecial]} {
+          $net setDoNotTouch 0
           odb::dbNet_destroy $net
         }
       }
@@ -193,6 +195,7 @@ switch $kind {
       error "break: no register net or no spare NAND2 in $source_db"
     }
     $gate setDoNotTouch 0
+    [[$gate findITerm A] getNet] setDoNotTouch 0
     [$gate findITerm A] disconnect
     [$gate findITerm A] connect $logic
     puts "break: cluster $removed removed, [$gate getName]/A moved onto [$logic getName]"

@@ -153,9 +153,10 @@ dict for {name entry} $cells {
     }
   }
 }
-set spare_count [expr {[dict size $cells] - [dict get $by_type tie]}]
+set ties [expr {[dict exists $by_type tie] ? [dict get $by_type tie] : 0}]
+set spare_count [expr {[tcl::mathop::+ 0 {*}[dict values $by_type]] - $ties}]
 result cells [expr {![llength $faults]}] [format "%d spare cells and %d ties in %d clusters, %.1f um2; by type %s; by Vt %s; %d used%s" \
-  $spare_count [dict get $by_type tie] [dict size $clusters] $area $by_type $by_vt [dict size $used] \
+  $spare_count $ties [dict size $clusters] $area $by_type $by_vt [dict size $used] \
   [expr {[llength $faults] ? ": [join [lrange $faults 0 5] {; }][expr {[llength $faults] > 6 ? " and [expr {[llength $faults] - 6}] more" : ""}]" : ""}]]
 
 # any other cell named as a spare, which the list does not know
