@@ -418,6 +418,67 @@ held low. Mode func fixes both by case analysis and times no path from
 them. ``scan_out`` has only a bound of one core period in mode
 func and is not a functional output.
 
+Spare cells
+-----------
+
+From release 1.3 the block holds 63 clusters of spare cells for changes
+made in the metal layers alone. Each cluster is two rows high and about
+4 um wide, and holds the same 14 LVT cells and two tie cells:
+
+============================================ =========================================
+row                                          cells, west to east
+============================================ =========================================
+lower (``_tie_0`` feeds it)                  TIELOx1, SDFHx1 (``sdff_0``), NAND4xp75
+                                             (``nand4_0``, ``nand4_1``), NOR4xp75
+                                             (``nor4_0``)
+upper (``_tie_1`` feeds it)                  TIELOx1, INVx2 (``inv_0``, ``inv_1``),
+                                             BUFx2 (``buf_0``), NAND2x1 (``nand2_0``,
+                                             ``nand2_1``), NOR2x1 (``nor2_0``,
+                                             ``nor2_1``), AOI22x1 (``aoi22_0``),
+                                             OAI22x1 (``oai22_0``), XOR2x1 (``xor2_0``)
+============================================ =========================================
+
+A cell's name is ``spare_<column>_<row>_<type>_<index>``, for example
+``spare_4_2_nand4_1``, and the two tie nets of a cluster are
+``spare_<column>_<row>_lo_0`` and ``_lo_1``. A row's tap cell can split
+it, so a cell's exact place is read from the database. Every spare input
+is on its row's tie net, every output is unconnected, and the spare
+register's clock pin is on a leaf of the core_clk tree, with its data,
+scan enable and scan input tied low. The spare register is on no scan
+chain. A change uses a spare by moving its inputs from the tie net to the
+new nets and connecting its output, and routes only the nets it touches.
+
+The clusters sit on a grid of 16.8 x 17.28 um. Its points lie at x = 8.6
++ 16.8 i and y = 11.6 + 17.28 j (the clusters' lower-left corners, about),
+for columns i = 0 to 9 and rows j = 0 to 7. Points that fall on a macro,
+within 2 um of it, in the keep-out or in a pin channel move by up to half
+a pitch to a clear place or are dropped:
+
+======= ========= ==========================================================
+row j   y (um)    columns present, with the lower-left x where it moved (um)
+======= ========= ==========================================================
+0       11.6      0 (12.7) to 7; 8 and 9 dropped (output buffers)
+1       28.9      0 (12.7) to 7; 8 (149.6) and 9 (155.4) at y = 35.9, above
+                  the output buffers' pin channel
+2 to 4  46.2,     0 (8.6) to 9 (159.8)
+        63.5,
+        80.7
+5       98.0      0 to 2 and 8, 9; 3, 4, 6 and 7 at y = 93.2 below the
+                  partial-sum banks, 5 at (91.2, 95.0) at the mouth of their
+                  pin channel
+6       115.3     7 (133.3), 8 and 9 only; the rest fall on the north macros
+7       132.6     7 (133.3) and 8 (140.1) only, west of the keep-out
+======= ========= ==========================================================
+
+Every register outside a pin channel lies within 20 um (Manhattan, centre
+to centre) of a complete cluster, and every register in a pin channel
+within 60 um. A change with a spare NAND2 and inverter on two 20 um nets
+adds about 41.5 ps at SS (specification, Spare cells). The spare cell
+check (``make check-spares``) reads a database and the flow's list of
+spare cells (build/flow/spare_cells.txt) and fails on a spare that is
+missing, moved, or connected to anything but its ties; it writes every
+register's distance to build/flow/checks/spare_distances.txt.
+
 Views
 -----
 
