@@ -100,7 +100,7 @@ $(BUILD)/6_cts.hash: $(BUILD)/5_place.odb FORCE
 $(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,$(BUILD)/6_cts.odb $(SDC) $(LOAD) flow/route.tcl,)
 $(BUILD)/8_eco.hash: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC) $(LOAD) flow/eco.tcl,)
+	$(call stamp,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC) $(LOAD) flow/eco.tcl flow/extract.tcl,)
 $(BUILD)/9_final.hash: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$(BUILD)/8_eco.odb $(ORFS_RESULTS)/1_2_yosys.v $(LOAD) flow/finish.tcl $(FINAL_LEFS) $(FINAL_GDS),)
 
@@ -296,7 +296,7 @@ checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken 
 VIEWS := $(CURDIR)/build/views
 LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan.tcl flow/pdn.tcl \
 	flow/scan.tcl flow/global_place.tcl flow/place.tcl flow/check_place.tcl flow/flow_checks.tcl \
-	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl scripts/count_cells.tcl \
+	flow/cts.tcl flow/route.tcl flow/eco.tcl flow/extract.tcl flow/finish.tcl scripts/count_cells.tcl \
 	scripts/hierarchy.tcl scripts/scan_swap.tcl scripts/clone_registers.tcl scripts/scan_stitch.tcl \
 	scripts/scan_restitch.tcl scripts/clock_trace.tcl scripts/spare_cells.tcl scripts/spare_plan.tcl
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)

@@ -7,6 +7,23 @@ set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 scan_timing
 stage_report 8_eco_start [clock_figures]
 
+# extraction drops the router's patches from the database in memory (route-9
+# lost 91,000 of them to an extraction ahead of write_db, and sign-off's
+# LVS missed them in the GDS), so a round's result is written first and
+# extracted in a session of its own, and its parasitics are read back
+proc extract_apart {odb spef} {
+  global build
+  write_db $odb
+  file delete $spef
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_init -threads 8 -log $build/8_eco_extract.log $::env(PROJECT_ROOT)/flow/extract.tcl >& /dev/null
+  if {![file exists $spef]} {
+    error "repair round: extraction wrote no $spef"
+  }
+  read_corner_parasitics $spef
+}
+
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 set changed 0
@@ -166,12 +183,13 @@ while 1 {
   check_placement -verbose
   global_connect
   if {$markers} break
-  routed_parasitics $build/8_eco.spef
+  extract_apart $build/8_eco.odb $build/8_eco.spef
 }
 global_connect
 
+# the database is written ahead of extraction, which drops the patches
 write_db $build/8_eco.odb
-if {!$rounds} {
+if {!$rounds || $markers} {
   routed_parasitics $build/8_eco.spef
 }
 stage_report 8_eco [concat [clock_figures] [list repair_rounds $rounds changed_cells $changed router_markers $markers]]
