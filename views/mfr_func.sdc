@@ -1,5 +1,5 @@
 # mfr constraints of mode func as its timing models were written, without input drivers, at SS;
-# written by flow/views_timing.tcl (make views) from the layout of commit ce5e24444c0e
+# written by flow/views_timing.tcl (make views) from the layout of commit b1f4874fc1fd
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
