@@ -1,16 +1,16 @@
 name,figure,value
 mfr,bench_cycles_per_fit,4
 mfr,bench_latency_cycles,16
-mfr,cell_area_um2,8169.76
+mfr,cell_area_um2,8372.74
 mfr,core_area_um2,23593.9
 mfr,die_area_um2,24945.1
 mfr,excepted_endpoints,23366
 mfr,exceptions,11
-mfr,hold_slack_ns,0.001847
+mfr,hold_slack_ns,0.01203
 mfr,max_delays_ns,10.909
 mfr,period_ns,0.909
-mfr,power_mw,39.7826
-mfr,setup_slack_ns,0.028042
+mfr,power_mw,40.0467
+mfr,setup_slack_ns,0.028256
 mfr,synth_cells,55979
 mfr,timed_endpoints,39744
-mfr,wire_length_um,292149
+mfr,wire_length_um,294336
