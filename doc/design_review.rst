@@ -7,7 +7,8 @@ failing case and led to a change of the plan. A second reading of the plan
 added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
 changed the design or its flow, B1 a finding of the bench, H1 to H3
 findings on the hand-off views and constraints of release 1.0, and P1 and
-P2 findings of release 1.1's power and hold analysis. The last
+P2 findings of release 1.1's power and hold analysis, and S1 to S4
+findings of the review of release 1.2. The last
 column names the test or run that covers the row; a row whose test does not
 exist yet says so.
 
@@ -306,3 +307,44 @@ Findings
      - clock-tree stage of route-7 (716 hold buffers), ``make
        check-scan-shift`` on route-8; run records "Scan chains stitched
        again after the clock tree" and "Release 1.2"
+   * - S1
+     - Release 1.2 had no spare cells, so a one-gate fix to the routed
+       block needed new placement, while the chip team lays its other
+       blocks around the macro and expects a small change in metal alone.
+     - moderate
+     - 63 clusters of 14 LVT spares (one SDFHx1, two NAND4, a NOR4, two
+       INVx2, a BUFx2, two NAND2, two NOR2, AOI22, OAI22, XOR2) with two
+       ties each, fixed on a 16.8 x 17.28 um grid before global
+       placement, inputs tied low, outputs open, ``dont_touch``; every
+       register within 20 um of a complete cluster (60 um in a pin
+       channel).
+     - ``make check-spares`` and its broken twin on route-9's placed and
+       routed databases; sign-off run full-9; run record "Release 1.3"
+   * - S2
+     - Hold at FF was +1.8 ps on route-8, while flat timing at the chip
+       level has read hold inside a block 4 to 6 ps worse than the block
+       alone.
+     - moderate
+     - Hold margin 15 ps at the tree and global route; the repair round
+       runs while hold reads under 9 ps and repairs to 12 ps, up to three
+       rounds; the sign-off configuration has the goal ``hold_slack_ns``
+       at least 0.006.
+     - sign-off run full-9 (goals, slack at every corner in both modes);
+       run record "Release 1.3"
+   * - S3
+     - The ``scan_en`` tree figures in the integration notes were route-4's,
+       two layouts old.
+     - minor
+     - ``make scan-en-figures`` measures them on the final layout with
+       the sign-off run's parasitics, one corner a session.
+     - run record "Release 1.3" (route-9 with full-9's parasitics)
+   * - S4
+     - One clean build of a61d1ef on another machine gave timing models
+       up to 0.7 ps off the committed ones.
+     - minor
+     - The views step was run twice at 4 threads and once each at 1 and
+       8 on route-8's layout and repeated the committed func SS views
+       byte for byte, so the difference lies in the layout or the tools;
+       ``make views`` now records the tools' versions and the hashes of
+       the final DEF and the kit files it reads. The cause is still open.
+     - run record "Release 1.3"; README, open items

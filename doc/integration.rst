@@ -2,18 +2,18 @@ Charadrius-MFR integration
 ==========================
 
 Charadrius-MFR is delivered as one flat hard macro, ``mfr``, with seven SRAM
-macros inside it and 58,168 placed cells on route-8. The VP9 decoder feeds it
+macros inside it and 60,136 placed cells on route-10. The VP9 decoder feeds it
 records on the west edge, and it hands warp candidates to the AV1 encode core
 on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-The block is signed off on layout route-8 (release 1.2), whose sign-off
-run full-8 passed every check (run record "Release 1.2", in the run
-records). Release 1.2 gates every macro clock pin by its port's enable and
-stitches the scan chains again after the clock tree; its ports, budgets,
-pins, outline, abstract openings and chains' lengths are those of release
-1.1 (layout route-6). Figures say which layout or run they were
+The block is signed off on layout route-10 (release 1.3), whose sign-off
+run full-10 passed every check (run record "Release 1.3", in the run
+records). Release 1.3 adds 63 clusters of spare cells for metal-only
+changes and keeps at least 6 ps of hold at FF; its ports, budgets, pins,
+outline, abstract openings and chains' lengths are those of release 1.2
+(layout route-8). Figures say which layout or run they were
 measured on; the pin spans were read on the earlier layout route-2 and are
 marked with it. What is still open or not yet measured is listed at the
 end.
@@ -79,7 +79,7 @@ Keep-out and monitor
 The north-east corner of the core holds a keep-out of 24 x 24 um at x
 146.208 to 170.208 and y 118.560 to 142.560, where the chip places and wires
 its thermal and process monitor. It is a hard placement blockage and a
-routing blockage on M1 to M7, and no strap below M8 crosses it. On route-8
+routing blockage on M1 to M7, and no strap below M8 crosses it. On route-10
 it holds no cell, row or M1 to M7 shape (``make check-floorplan``). The
 block's M8 and M9 straps run over it.
 
@@ -167,22 +167,24 @@ Signals route on M1 to M7 only, and M8 and M9 carry supply alone.
 Static drop
 ~~~~~~~~~~~
 
-The chip allows the block 3% of static drop on each rail. Run full-8
+The chip allows the block 3% of static drop on each rail. Run full-10
 measured the drop below with each rail fed ideally at its M9 pins and with
-the power of the workload test at TT (39.8 mW, of which 27.8 mW is in the
+the power of the workload test at TT (40.0 mW, of which 27.8 mW is in the
 macros). The percentages are of a 0.7 V supply.
 
 ====== ================ ========================================== ======
 rail   drop             worst point                                run
 ====== ================ ========================================== ======
-VDD    0.96%, 6.7 mV    u_solver/load_slew4875, (114.048, 94.230)  full-8
-VSS    1.01%, 7.1 mV    u_solver/held[106] register, (117.855,     full-8
-                        93.960)
+VDD    1.92%, 13.4 mV   clkbuf_3_6__f_core_clk_regs, (110.214,     full-10
+                        95.310)
+VSS    1.88%, 13.1 mV   clkbuf_3_6__f_core_clk_regs, (110.214,     full-10
+                        95.580)
 ====== ================ ========================================== ======
 
 Release 1.1 (full-6) read 1.60% on VDD and 1.50% on VSS, at the
-u_out_buffer0 macro; with the macro clocks gated, the worst point lies in
-the solver. The chip's own drop from its bumps to the block's M9 straps is not part
+u_out_buffer0 macro, and release 1.2 (full-8) 0.96% and 1.01% in the
+solver. On release 1.3 the worst point is a buffer of the core clock tree
+just below ``u_psum_bank1``. The chip's own drop from its bumps to the block's M9 straps is not part
 of it and comes on top. The power and the drop are estimates, because the
 macros' power comes only from their typical views and the fixed figures of
 the sign-off limits.
@@ -192,11 +194,11 @@ Clocks
 
 =========== ========================= ==================== ======================= ===========
 clock       period                    relation             mean arrival,           pin cap,
-                                                           SS / TT / FF (full-8)   SS (route-2)
+                                                           SS / TT / FF (full-10)  SS (route-2)
 =========== ========================= ==================== ======================= ===========
-core_clk    909 ps (1.1 GHz at SS),                        254.2 / 192.1 / 158.5   15.6 fF
+core_clk    909 ps (1.1 GHz at SS),                        258.4 / 195.0 / 160.6   15.6 fF
             10 ns in mode shift                            ps
-ring_clk    10 ns (100 MHz)           asynchronous to      87.9 / 66.2 / 53.8 ps   5.0 fF
+ring_clk    10 ns (100 MHz)           asynchronous to      87.5 / 65.9 / 53.5 ps   5.0 fF
                                       core_clk
 =========== ========================= ==================== ======================= ===========
 
@@ -207,9 +209,9 @@ balanced.
 
 The block is timed with 27 ps of setup and 8 ps of hold uncertainty on both
 clocks in both modes, 5% early and late derate on cells and nets, and 10% on
-the macros. On full-8, ``core_clk`` skew was 59.2 ps, the registers on
-port paths lay within 30.0 ps of the mean (limit 45.45 ps, 5% of the
-period), and the worst clock pin slew at TT was 35.1 ps (limit 60 ps).
+the macros. On full-10, ``core_clk`` skew was 38.1 ps, the registers on
+port paths lay within 21.4 ps of the mean (limit 45.45 ps, 5% of the
+period), and the worst clock pin slew at TT was 33.9 ps (limit 60 ps).
 
 Both clocks must run while either reset is held, since the minimum reset
 lengths count their edges.
@@ -351,7 +353,7 @@ every output with 10 fF. The timing models leave the driving cell out, and
 chip timing adds its own drivers.
 
 The worst slack of each port group in mode func is given below, read by
-``make views`` on route-8 with the block's budgets, the routed parasitics
+``make views`` on route-10 with the block's budgets, the routed parasitics
 and no input driver, as the timing models see the ports (the worst of
 every bit, rise and fall in the session's port figures). The models give
 the same figures within 0.01 ps. Setup is at the port group's clock period
@@ -360,19 +362,19 @@ and hold at the same edge.
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
 ports           dir    clock      setup SS   setup TT   setup FF   hold SS    hold TT    hold FF
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
-rec_tvalid      in     core_clk   +67.8      +184.9     +247.7     +86.7      +52.9      +32.4
-rec_tdata       in     core_clk   +190.5     +289.6     +341.5     +51.1      +25.9      +8.1
-rec_tlast       in     core_clk   +181.1     +268.0     +314.6     +59.3      +35.0      +18.7
-rec_tuser       in     core_clk   +227.6     +302.1     +341.2     +51.7      +26.2      +10.3
-rec_tready      out    core_clk   +252.0     +312.8     +344.6     +182.0     +131.3     +101.6
-cand_ready      in     core_clk   +125.1     +248.2     +315.4     +39.8      +23.6      +13.9
-cand_valid      out    core_clk   +324.6     +398.9     +442.4     +195.3     +132.2     +96.2
-cand_data       out    core_clk   +285.2     +363.3     +408.1     +130.0     +90.6      +68.5
-cand_last       out    core_clk   +374.7     +431.2     +463.8     +159.4     +108.4     +79.0
-ring_in_valid   in     ring_clk   +5588.5    +5697.1    +5758.9    +68.9      +43.2      +30.1
-ring_in_data    in     ring_clk   +5668.0    +5768.0    +5822.9    +43.5      +24.1      +12.4
-ring_out_valid  out    ring_clk   +5793.7    +5849.0    +5881.2    +148.2     +100.1     +71.8
-ring_out_data   out    ring_clk   +5760.2    +5825.5    +5862.8    +136.1     +91.9      +66.3
+rec_tvalid      in     core_clk   +54.9      +182.4     +248.7     +106.8     +71.4      +51.8
+rec_tdata       in     core_clk   +212.9     +300.6     +347.5     +62.0      +31.3      +15.3
+rec_tlast       in     core_clk   +179.5     +264.6     +310.6     +64.6      +41.2      +29.1
+rec_tuser       in     core_clk   +218.9     +291.8     +330.6     +67.3      +42.2      +29.2
+rec_tready      out    core_clk   +246.1     +313.9     +351.7     +194.8     +134.2     +96.2
+cand_ready      in     core_clk   +101.5     +237.1     +313.8     +73.5      +43.8      +30.4
+cand_valid      out    core_clk   +316.7     +388.2     +427.8     +206.7     +144.2     +107.0
+cand_data       out    core_clk   +300.5     +376.3     +413.7     +120.5     +80.9      +56.3
+cand_last       out    core_clk   +359.8     +417.6     +448.6     +170.6     +120.1     +88.7
+ring_in_valid   in     ring_clk   +5578.8    +5689.0    +5749.4    +68.9      +44.8      +30.4
+ring_in_data    in     ring_clk   +5665.1    +5766.1    +5816.4    +46.9      +27.0      +14.4
+ring_out_valid  out    ring_clk   +5791.6    +5848.1    +5880.5    +149.8     +101.5     +73.0
+ring_out_data   out    ring_clk   +5769.0    +5832.8    +5868.1    +137.8     +93.5      +67.8
 =============== ====== ========== ========== ========== ========== ========== ========== ==========
 
 All figures are in ps. ``cand_ready`` and ``rec_tvalid`` are the tightest
@@ -398,20 +400,33 @@ chains                              clock      length   scan_out shows
 =================================== ========== ======== ==================
 
 The lengths are those of ``make check-floorplan`` and ``make
-check-scan-shift`` on route-8, and the latter shifted all 16 chains through
+check-scan-shift`` on route-10, and the latter shifted all 16 chains through
 the final netlist at 10 ns.
 
 The chains shift with ``scan_en`` high and both clocks at 10 ns (100 MHz),
 the period of mode shift. A full load takes 530 cycles. ``scan_en`` also
 drives the test enable of every clock gate and holds every gate open during
-shift. Mode shift closed on full-8 with hold slack of +27.1 ps at SS and
-+1.8 ps at FF.
+shift. Mode shift closed on full-10 with hold slack of +34.6 ps at SS and
++12.0 ps at FF.
 
 In mode shift ``scan_en`` is timed like the chain ports, with 4 ns from the
 mean clock arrival and 0 ns for hold, against each clock into the scan
-multiplexers and clock-gate test enables of that clock. Its buffer tree
-adds 121 to 676 ps at SS on route-4 (run record "scan_en timed in mode
-shift").
+multiplexers and clock-gate test enables of that clock. Its tree of 807
+buffers reaches 7,634 scan enables (7,618 scan flip-flops and 16 clock
+gates; the spare registers' enables are tied low). On route-10 with
+full-10's parasitics (``make scan-en-figures``, one corner a session):
+
+====== ============ ============ =========== =========== ======================== ==========
+corner setup, core  setup, ring  hold, core  hold, ring  insertion, late min /    worst slew
+                                                         mean / max
+====== ============ ============ =========== =========== ======================== ==========
+SS     +5,227.5     +5,271.9     +52.6       +86.4       141.4 / 395.8 / 638.9    157.2
+TT     +5,447.0     +5,482.0     +36.3       +57.1       100.0 / 280.5 / 451.1    114.2
+FF     +5,565.5     +5,595.0     +24.7       +43.1       76.7 / 215.1 / 345.7     97.4
+====== ============ ============ =========== =========== ======================== ==========
+
+All figures are in ps. The worst setup of each clock's enables comes from
+the other clock's budget, under its bound of one shift period.
 
 For functional operation ``scan_en`` must be held low and ``scan_in[15:0]``
 held low. Mode func fixes both by case analysis and times no path from
@@ -528,7 +543,7 @@ its clock-to-output but no budget.
 
 ``make views`` reads every model back under a chip-level wrapper that
 applies the block's own external arrivals and delays, port by port. On
-route-8 every arc of both modes (948 in func, 1,084 in shift) agreed with
+route-10 every arc of both modes (948 in func, 1,084 in shift) agreed with
 the block's own timing within 0.01 ps at SS, TT and FF, against a tolerance
 of 3 ps, and a copy with one setup arc 10 ps late failed as it must (``make
 check-models-broken``). The comparison shows that the block's figures reach
@@ -551,7 +566,7 @@ These figures are estimates:
   and are the same at both corners
 
 The GDS holds the macros as empty cells, since the kit has no layout of
-them, and DRC and LVS read them as their LEF pins. On full-8 the DRC deck ran on
+them, and DRC and LVS read them as their LEF pins. On full-10 the DRC deck ran on
 54 of the die's 270 windows, and LVS traced metal and vias to the cell pins
 without extracting devices, since the kit has no LVS deck.
 

@@ -796,6 +796,12 @@ clock tree, with its repair round run again at commit 369d8fe, and its
 views committed at da61f2e. Its sign-off run full-8 and its release
 sign-off run rel-3 passed, with the bench of release 1.1.
 
+Release 1.3 is layout route-10: the clean build of commit ffbc7dd
+(route-9), which adds the spare cells and the 6 ps hold margin, with its
+repair round run again at commit b1f4874 and its views committed at
+b8e41ca. Its sign-off run full-10 and its release sign-off run rel-4
+passed, with the RTL and bench of release 1.2.
+
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:
 

@@ -45,11 +45,17 @@ route-7   gated macro clocks,    GDS        58,168    +28.0    0        +1.8    
           chains restitched (h)
 route-8   route-7, repair round  GDS        58,168    +28.0    0        +1.8       0         0     8,170 (c)
           sizes output slew (i)
+place-8   spare cells, 6 ps      placement  59,482    +13.0    0        -12.8      -         -     7,984
+          hold margin (j)
+route-9   place-8                GDS        63,158    +28.3    0        +12.0      0         0     -
+                                 (k)
+route-10  route-9, extraction    GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
+          apart (l)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
-(c) from the whole sign-off run on the layout (full-1 to full-8), fillers left out.
+(c) from the whole sign-off run on the layout (full-1 to full-10), fillers left out.
 (d) built with a filler setting that was not committed at the time; the
 committed flow has it since route-2.
 (e) ``make signoff`` on a clean checkout of commit 98920b9.
@@ -61,6 +67,13 @@ An earlier build of the same commit, route-5, was lost with its machine.
 sign-off run full-7 failed one slew pin (release 1.2's run record).
 (i) the repair round of commit 369d8fe and the stages after it, run again
 on route-7's routed database (release 1.2).
+(j) the placement of route-9, ``make final`` on a clean checkout of commit
+ffbc7dd (release 1.3), 1,008 spare cells and ties included.
+(k) the flow's own figures after its repair round (stage report, fillers
+left out); its repair round lost the router's patches and sign-off run
+full-9 failed LVS on it (release 1.3's run record).
+(l) the repair round of commit b1f4874 and the stages after it, run again
+on route-9's routed database (release 1.3).
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
@@ -75,10 +88,13 @@ route-4) and ``power_analysis.rst`` (full-4's power by group, macro and
 clock gate duty, and the hold buffers of route-4's scan chains),
 ``release_1_1.rst`` (route-6, full-6 and the release run rel-2),
 ``release_1_2.rst`` (route-7, route-8, full-7 and full-8),
+``release_1_3.rst`` (place-8, route-9, route-10, full-9, full-10 and the
+release run rel-4),
 ``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
 clocks) and ``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched
-again after the clock tree). The layout picture of route-8's cells by unit
-is ``place.png``, made by ``scripts/layout_picture.py`` from the final DEF,
-and the routed one of route-8 is ``final.png``, made by
+again after the clock tree). The layout picture of route-10's cells by unit,
+with the spare cell clusters framed, is ``place.png``, made by
+``scripts/layout_picture.py`` from the final DEF, and the routed one of
+route-10 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
-figures of full-8, written by ``signoff run --record``.
+figures of full-10, written by ``signoff run --record``.
