@@ -9,73 +9,81 @@ slow corner (SS, 0.63 V, 100 C), with seven SRAM macros.
 
 ![routed layout](runs/final.png)
 
-The routed layout of run route-8, M2 to M7 (scripts/gds_picture.py on the
-GDS). runs/place.png shows route-8's cells coloured by unit
-(scripts/layout_picture.py on the final DEF).
+The routed layout of run route-10, M2 to M7 (scripts/gds_picture.py on the
+GDS). runs/place.png shows route-10's cells coloured by unit, with the 63
+spare cell clusters framed in red (scripts/layout_picture.py on the final
+DEF).
 
-**Release 1.2** is layout route-8: the clean build of commit 9170495
-(route-7) with its repair round run again at commit 369d8fe, whose views
-were then committed (da61f2e). The design is **signed off** at level
-`mfr`: sign-off run full-8 (`--record`) ended `SIGNOFF PASS mfr: 28
-passed` with no pending item and the committed views equal to the ones
-just built (`rebuilt`, 13 of 13), every project check passed on the routed
-database with each broken twin rejected, and the release run rel-3
-(`signoff run --release`) ended `SIGNOFF PASS mfr: 29 passed`
-(runs/release_1_2.rst). Release 1.2 gates
-every macro clock pin by its port's enable and stitches the scan chains
-again after the clock tree: on the workload at TT the block draws
-39.8 mW instead of release 1.1's 64.7 mW, and the layout holds 828 hold
-buffers instead of 4,285. The bench, outline, constraints, latency and
-throughput are those of release 1.1.
+**Release 1.3** is layout route-10: the clean build of commit ffbc7dd
+(route-9) with its repair round run again at commit b1f4874, whose views
+were then committed (b8e41ca). The design is **signed off** at level
+`mfr`: sign-off run full-10 (`--record`) ended `SIGNOFF PASS mfr: 28
+passed` with no pending item and the committed views equal to the ones just built
+(`rebuilt`, 13 of 13), every project check passed on the routed database
+with each broken twin rejected, the spare cell check included, and the
+release run rel-4 (`signoff run --release`) ended `SIGNOFF PASS mfr: 29 passed`
+(runs/release_1_3.rst). The parts of `make signoff` (views, the sign-off
+command, the checks) ran one by one in that clean tree, so that the views
+could be committed between them. Release 1.3 places 63 clusters of spare cells in
+the base layers for metal-only changes (882 spares and 126 ties, 1.6% of
+the cell area) and keeps at least 6 ps of hold at FF in both modes
+(+12.0 ps on full-10, +1.8 ps on release 1.2). Function, bench, outline,
+constraints, latency and throughput are those of release 1.2.
 
-Release 1.1 (layout route-6, sign-off run full-6 and release run rel-2,
-runs/release_1_1.rst) is built from commit a61d1ef, with its documents at
-commit 1010410, and release 1.0 (layout route-4) from commit 764e13b; both
-stay buildable from their commits.
+Release 1.2 (layout route-8, sign-off run full-8 and release run rel-3,
+runs/release_1_2.rst) is built from commit 9170495 with its repair round
+at 369d8fe and its views at da61f2e. Release 1.1 (layout route-6,
+sign-off run full-6 and release run rel-2, runs/release_1_1.rst) is built
+from commit a61d1ef, with its documents at commit 1010410, and release 1.0
+(layout route-4) from commit 764e13b; each stays buildable from its
+commits.
 
 ## Targets and results
 
-Every figure below comes from layout route-8 and its sign-off run full-8
-(runs/release_1_2.rst), unless the last column says otherwise.
+Every figure below comes from layout route-10 and its sign-off run full-10
+(runs/release_1_3.rst), unless the last column says otherwise.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock at SS | 0.909 ns, setup and hold met in both modes at every corner | setup +28.0 ps (SS), +179.9 ps (TT), +244.6 ps (FF); hold +27.1 ps (SS), +14.3 ps (TT), +1.8 ps (FF); shift mode setup +707.6 ps and hold +1.8 ps at worst | full-8 |
-| fit rate, S = 8 and 16 | at most 4.0 cycles a fit | 4.000 at both | bench runs `test=workload`, `test=sustained16`, full-8 |
-| latency, bank read to first beat | fixed, at most 34 cycles | 13 on the final netlist for every candidate; the bench's port figure is 16 (the latency plus up to 3 cycles of slot phase) | `make check-latency` on route-8, full-8 |
-| routed stage slack | every solver stage 0 to 150 ps | all ten between +28.2 and +120.0 ps (stages 01 to 10); the read port's registers show +369.6 ps and are not a stage | `make check-stage-slack` on route-8 |
-| static IR drop | at most 3% a rail | 0.96% (6.7 mV) on VDD, 1.01% (7.1 mV) on VSS | full-8 |
-| DRC, LVS | clean | 0 markers outside the 17 rules that stock blocks break too (deck on 54 of 270 windows); LVS passes (metal and vias traced, no device extraction in the kit) | full-8 |
-| clock pin slew | 60 ps at TT | 35.1 ps at worst | full-8 |
-| slew, capacitance, fanout | Liberty and SDC limits | all met; worst slew 174.2 ps at SS (limit 200), capacitance 10.4 of 23.0 fF, fanout 32 of 32 | full-8 |
-| RTL equivalence | final netlist matches the RTL | passes: 7,812 of 7,860 registers proved and every output, clock, reset and macro input; 48 compare points rest on 64 random runs of 20,000 cycles with no difference | full-8 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | full-8, and in CI |
-| cells | about 50,000 planned | 55,979 synthesized (51,023 logic), 58,168 placed and routed, 8,169.8 um2 of cells | full-8 |
-| outline, frozen at RTL freeze | core 168.048 x 140.400 um, die 172.368 x 144.720 um | die 24,945.1 um2, as frozen | full-8 goals, `make check-floorplan` |
-| utilization, keep-out, pin edges, macro orientation, scan chains, layers | as specified | all hold on the routed database (54.5% at the floorplan, 57.7% placed in sign-off's measure) | `make check-floorplan` on route-8 |
-| register fanout | at most 24 loads | at most 24 | `make check-fanout` on route-8 |
-| Vt mix | SLVT at most 35% | 24.6% | `make check-vt-mix` on route-8 |
-| no control output unknown after reset | four-state simulation | passes | `make check-reset-x` on route-8's synthesized netlist |
-| scan shift through 16 chains | every chain | passes on the final netlist | `make check-scan-shift` on route-8 |
-| power, release 1.2's goal | macros' Liberty power at most 15.25 mW, total at most 43.9 mW on the workload at TT (specification, Power) | macros' Liberty power 5.82 mW (30.55 mW on release 1.1); total 39.8 mW (64.7 mW), 27.8 mW of it in the macros with the 22.0 mW of the macro rule; both met | full-8, `scripts/power_groups.tcl` |
+| core clock at SS | 0.909 ns, setup and hold met in both modes at every corner | setup +28.3 ps (SS), +179.9 ps (TT), +243.3 ps (FF); hold +34.6 ps (SS), +21.8 ps (TT), +12.0 ps (FF); shift mode setup +723.3 ps and hold +12.0 ps at worst | full-10 |
+| hold margin, release 1.3 | at least 6 ps at FF in both modes (specification, Hold margin) | +12.0 ps in func and in shift | full-10 goal `hold_slack_ns` |
+| spare cells, release 1.3 | clusters on a grid, every register within the stated distance (specification, Spare cells) | 63 complete clusters, 882 spares and 126 ties, 130.4 um2; 6,656 registers in the open within 18.3 um (limit 20), 966 in pin channels within 54.7 um (limit 60) | `make check-spares` on route-10 |
+| fit rate, S = 8 and 16 | at most 4.0 cycles a fit | 4.000 at both | bench runs `test=workload`, `test=sustained16`, full-10 |
+| latency, bank read to first beat | fixed, at most 34 cycles | 13 on the final netlist for every candidate; the bench's port figure is 16 (the latency plus up to 3 cycles of slot phase) | `make check-latency` on route-10, full-10 |
+| routed stage slack | every solver stage 0 to 150 ps | all ten between +30.0 and +124.9 ps (stages 01 to 10) | `make check-stage-slack` on route-10 |
+| static IR drop | at most 3% a rail | 1.92% (13.4 mV) on VDD, 1.88% (13.1 mV) on VSS | full-10 |
+| DRC, LVS | clean | 0 markers outside the 16 rules that stock blocks break too (deck on 54 of 270 windows); LVS passes (metal and vias traced, no device extraction in the kit) | full-10 |
+| clock pin slew | 60 ps at TT | 33.9 ps at worst | full-10 |
+| slew, capacitance, fanout | Liberty and SDC limits | all met; worst slew 184.4 ps at SS (limit 200), capacitance 10.7 of 23.0 fF, fanout 32 of 32 | full-10 |
+| RTL equivalence | final netlist matches the RTL | passes: 7,816 of 7,863 registers proved and every output, clock, reset and macro input; 47 compare points rest on 64 random runs of 20,000 cycles with no difference | full-10 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | full-10, and in CI |
+| cells | about 50,000 planned | 55,979 synthesized (51,023 logic), 60,136 placed and routed with the 1,008 spare cells and ties, 8,372.7 um2 of cells | full-10 |
+| outline, frozen at RTL freeze | core 168.048 x 140.400 um, die 172.368 x 144.720 um | die 24,945.1 um2, as frozen | full-10 goals, `make check-floorplan` |
+| utilization, keep-out, pin edges, macro orientation, scan chains, layers | as specified | all hold on the routed database (54.5% at the floorplan, 58.6% placed in sign-off's measure) | `make check-floorplan` on route-10 |
+| register fanout | at most 24 loads | at most 24 | `make check-fanout` on route-10 |
+| Vt mix | SLVT at most 35% | 23.7% | `make check-vt-mix` on route-10 |
+| no control output unknown after reset | four-state simulation | passes | `make check-reset-x` on route-10's synthesized netlist |
+| scan shift through 16 chains | every chain | passes on the final netlist | `make check-scan-shift` on route-10 |
+| power, release 1.2's goal | macros' Liberty power at most 15.25 mW, total at most 43.9 mW on the workload at TT (specification, Power) | macros' Liberty power 5.82 mW; total 40.05 mW (39.78 mW on release 1.2), 27.8 mW of it in the macros with the 22.0 mW of the macro rule; both met | full-10, `scripts/power_groups.tcl` |
 
-Power on the workload at TT by group, release 1.1 (full-6) against
-release 1.2 (full-8), from `scripts/power_groups.tcl` on each run's power
+Power on the workload at TT by group, release 1.2 (full-8) against
+release 1.3 (full-10), from `scripts/power_groups.tcl` on each run's power
 inputs:
 
-| group | full-6 cells | full-6 mW | full-8 cells | full-8 mW |
+| group | full-8 cells | full-8 mW | full-10 cells | full-10 mW |
 |---|---|---|---|---|
-| macro clock pins | 7 | 29.593 | 7 | 4.862 |
-| macro data pins, outputs, leakage |  | 0.958 |  | 0.959 |
+| macro clock pins | 7 | 4.862 | 7 | 4.862 |
+| macro data pins, outputs, leakage |  | 0.959 |  | 0.959 |
 | macro per-instance figures (limits) |  | 22.000 |  | 22.000 |
 | register clock pins | 7,622 | 4.277 | 7,622 | 4.277 |
-| register data pins, outputs, leakage |  | 0.753 |  | 0.768 |
-| clock tree: buffers, gates, dummy loads | 524 | 3.559 | 531 | 3.428 |
-| hold buffers | 4,285 | 0.094 | 828 | 0.013 |
-| logic gates | 43,920 | 2.639 | 43,918 | 2.643 |
-| repair buffers | 4,249 | 0.779 | 4,339 | 0.789 |
-| port buffers | 254 | 0.045 | 254 | 0.043 |
-| total | | 64.697 | | 39.782 |
+| register data pins, outputs, leakage |  | 0.768 |  | 0.760 |
+| clock tree: buffers, gates, dummy loads | 531 | 3.428 | 545 | 3.571 |
+| hold buffers | 828 | 0.013 | 1,745 | 0.061 |
+| logic gates | 43,918 | 2.643 | 43,923 | 2.627 |
+| repair buffers | 4,339 | 0.789 | 4,363 | 0.798 |
+| port buffers | 254 | 0.043 | 254 | 0.045 |
+| spare cells and ties | | | 1,008 | 0.088 |
+| total | | 39.782 | | 40.047 |
 
 Flat timing is the `mfr` level's own timing: the design has one level.
 Paths through the SRAM macros, the power and the IR drop are estimates,
@@ -98,6 +106,12 @@ Closed:
 - equivalence with the RTL, slew and clock-pin slew, which full-2 and full-3 missed;
 - the repair round on a routed database, which starts on every class that sign-off judges.
 
+Closed in release 1.3:
+- 63 clusters of spare cells fixed in the base layers before global placement, tied, unloaded and `dont_touch`, with every register within 20 um of a complete cluster (60 um in a pin channel), and `make check-spares` with its broken twin (specification, Spare cells; runs/release_1_3.rst);
+- hold at FF at least 6 ps in both modes, held by the repair rounds and by a sign-off goal (specification, Hold margin);
+- the repair round's output-slew sizing shares `upsize_slew_drivers` with the other stages, and the chain stitch, restitch and floorplan check share one clock trace (scripts/clock_trace.tcl);
+- the `scan_en` tree measured again on the release layout (`make scan-en-figures`).
+
 Closed in release 1.2:
 - every macro clock pin gated by its port's enable, with a lost-access assertion per pin, and the field buffer read only when its word is used (runs/macro_clock_gating.rst);
 - the scan chains stitched again by clock gate and leaf after the clock tree, which removed the cause of most hold buffers (runs/scan_restitch.rst);
@@ -113,13 +127,13 @@ Closed in release 1.1:
 Open:
 - mutants that only change power or clock edges are invisible to the locked bench, which cannot change: `u_gatherer.fb_ren_q` stuck at 1 and the inverted write clock of `u_out_buffer1` (below); `mutants` passes its bar with them, so no pending row was written;
 - the enable of the output buffers' read gates starts at the `cand_ready` port, so the chip's `cand_ready` budget also bounds the gate's setup (+116.3 ps after the tree on gcts-2, runs/macro_clock_gating.rst);
-- a rebuild does not always repeat the committed timing models exactly: one clean build of a61d1ef on another machine gave arcs up to 0.7 ps away from them (cause not found; route-6 repeated them byte for byte);
-- no monitor has been placed in the keep-out against the abstract, and no chip-level or flat timing of the block has been run.
-- hold at FF is +1.8 ps on release 1.2 (+5.3 ps on release 1.1), on a D path in the solver's slot counter, not a scan path;
-- code repeated for the next layout change: the repair round's output-slew sizing (flow/eco.tcl) repeats the load-side sizing of flow/load.tcl, and the restitch's clock trace (scripts/scan_restitch.tcl) repeats that of scripts/scan_stitch.tcl; both files are stage inputs, so sharing the code rebuilds the layout from the stage that reads them;
-- the `scan_en` tree figures (run record "scan_en timed in mode shift") were measured on route-4 and not again on a later layout.
+- a rebuild does not always repeat the committed timing models exactly: one clean build of a61d1ef on another machine gave arcs up to 0.7 ps away from them. The views step repeated route-8's func SS views byte for byte at 1, 4 and 8 threads, so the difference lies in the layout or the tools; `make views` now records the tool versions and the hashes of the final DEF and the kit files in build/views/inputs.txt, and the cause is still open;
+- no monitor has been placed in the keep-out against the abstract, and no chip-level or flat timing of the block has been run;
+- the spare cells have not yet been used: release 1.4's metal-only change is the first;
+- a register in a pin channel can lie up to 60 um from a complete cluster (54.7 um on route-10), where a change adds about 107 ps at SS instead of about 41.5 ps.
+- repeated code: the list of one corner's Liberty files is read by the same lines in flow/views_timing.tcl, scripts/scan_hold.tcl and scripts/scan_en_figures.tcl, and each project check has its own small pass/FAIL printer (`duplicates --change` on release 1.3).
 
-The mutants check of full-8 caught 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The
+The mutants check of full-10 caught 28 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. The
 survivors, each with the reason no port shows it:
 - `u_gatherer.band_size[1]` stuck at 0 in the top-right decode-order rule: at S = 32 and 64 the rule gives the same answer for the smaller superblock grid, so the mutant changes no candidate;
 - `u_gatherer.fb_ren_q` stuck at 1: the field buffer's read gate then opens in every cycle instead of in the 14.6% of cycles whose word is used, and the extra reads are never used, so only power changes (runs/power_analysis.rst);
