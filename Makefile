@@ -116,27 +116,33 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 	$(OPENROAD_WIDE) -log $(BUILD)/8_eco.log flow/eco.tcl || { [ ! -f $@ ] || mv $@ $(BUILD)/8_eco_failed.odb; exit 1; }
 
 # the stream setup finds its LEFs relative to the DEF, so its run-time copy
-# sits beside the DEF; the synthesized netlist is the flow's own
+# sits beside the DEF
+# $(call stream,folder of final.def,log)
+define stream
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(FINAL_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mfr -rd in_def=$(1)/final.def \
+	  -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd out_file=$(1)/stream.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(2) 2>&1 || { cat $(2); exit 1; }
+	! grep ERROR $(2)
+	mv $(1)/stream.gds $(1)/final.gds
+endef
+
+# the synthesized netlist is the flow's own
 $(FINAL)/final.gds: $(BUILD)/9_final.hash
 	$(OPENROAD) -log $(BUILD)/9_final.log flow/finish.tcl
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FINAL)/synth.v
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(FINAL)/klayout.lyt --lef-files $(FINAL_LEFS) --reference-dir $(FINAL)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mfr -rd in_def=$(FINAL)/final.def \
-	  -rd in_files="$(FINAL_GDS)" -rd seal_file= -rd out_file=$(FINAL)/stream.gds \
-	  -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(BUILD)/9_final_stream.log 2>&1 || { cat $(BUILD)/9_final_stream.log; exit 1; }
-	! grep ERROR $(BUILD)/9_final_stream.log
-	mv $(FINAL)/stream.gds $@
+	$(call stream,$(FINAL),$(BUILD)/9_final_stream.log)
 
 # floorplan rules on the placed database
 check-floorplan: $(BUILD)/5_place.odb
-	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	$(OPENROAD) -log $(CHECK_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # the same check must fail on a copy with a macro in the keep-out
 check-floorplan-broken: $(BUILD)/5_place.odb
-	$(OPENROAD) -log $(BUILD)/break_floorplan.log scripts/break_floorplan.tcl
-	if CHECK_DB=$(BUILD)/broken_place.odb $(OPENROAD) -log $(BUILD)/check_broken.log scripts/check_floorplan.tcl; then \
+	$(OPENROAD) -log $(CHECK_LOGS)/break_floorplan.log scripts/break_floorplan.tcl
+	if CHECK_DB=$(BUILD)/broken_place.odb $(OPENROAD) -log $(CHECK_LOGS)/check_broken.log scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a macro in the keep-out"; exit 1; \
 	else \
 	  echo "floorplan check rejected the broken copy, as it must"; \
@@ -147,11 +153,14 @@ early: $(BUILD)/5_place.odb
 	signoff run signoff/mfr.toml --early $(BUILD)/5_place.odb --out build/signoff/early -j 4
 
 # continuous integration: sign-off's project and function checks with
-# coverage and mutants, the flow through placement with its own checks, the
+# coverage and mutants, release 1.4's patched design and bench, the flow
+# through placement with its own checks, the
 # floorplan check and its deliberate failure, the early sign-off on the
 # placed database, and the project's checks on it
 ci:
 	signoff run signoff/mfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
+	$(MAKE) eco1-source
+	signoff run signoff/mfr_eco1.toml --only design,bench --out build/signoff/eco1_function -j 4
 	$(MAKE) check-floorplan check-floorplan-broken early checks
 
 clean-flow:
@@ -166,6 +175,7 @@ clean-flow:
 	check-spares-broken checks checks-broken
 
 CHECKS := $(BUILD)/checks
+CHECK_LOGS ?= $(BUILD)
 
 # $(call must_fail,check,command,log)
 # the check must fail by its own rule, with a FAIL line in its log, and not
@@ -182,29 +192,29 @@ define must_fail
 endef
 
 check-fanout: $(BUILD)/5_place.odb
-	$(OPENROAD) -log $(BUILD)/check_fanout.log scripts/check_fanout.tcl
+	$(OPENROAD) -log $(CHECK_LOGS)/check_fanout.log scripts/check_fanout.tcl
 
 # the copies of one cloned register hand their loads back to it
 check-fanout-broken: $(BUILD)/5_place.odb
-	BREAK=fanout $(OPENROAD) -log $(BUILD)/break_fanout.log scripts/break_checks.tcl
-	$(call must_fail,fanout check,CHECK_DB=$(BUILD)/broken_fanout.odb $(OPENROAD) -log $(BUILD)/check_fanout_broken.log scripts/check_fanout.tcl,$(BUILD)/check_fanout_broken.log)
+	BREAK=fanout $(OPENROAD) -log $(CHECK_LOGS)/break_fanout.log scripts/break_checks.tcl
+	$(call must_fail,fanout check,CHECK_DB=$(BUILD)/broken_fanout.odb $(OPENROAD) -log $(CHECK_LOGS)/check_fanout_broken.log scripts/check_fanout.tcl,$(CHECK_LOGS)/check_fanout_broken.log)
 
 # the bar is judged on a routed database, or on any with STAGE_SLACK_JUDGE=1
 check-stage-slack: $(BUILD)/5_place.odb
-	$(OPENROAD) -log $(BUILD)/check_stage_slack.log scripts/check_stage_slack.tcl
+	$(OPENROAD) -log $(CHECK_LOGS)/check_stage_slack.log scripts/check_stage_slack.tcl
 
 # ten buffers ahead of a stage 6 register, judged
 check-stage-slack-broken: $(BUILD)/5_place.odb
-	BREAK=stage_slack $(OPENROAD) -log $(BUILD)/break_stage_slack.log scripts/break_checks.tcl
-	$(call must_fail,stage slack check,STAGE_SLACK_JUDGE=1 CHECK_DB=$(BUILD)/broken_stage_slack.odb $(OPENROAD) -log $(BUILD)/check_stage_slack_broken.log scripts/check_stage_slack.tcl,$(BUILD)/check_stage_slack_broken.log)
+	BREAK=stage_slack $(OPENROAD) -log $(CHECK_LOGS)/break_stage_slack.log scripts/break_checks.tcl
+	$(call must_fail,stage slack check,STAGE_SLACK_JUDGE=1 CHECK_DB=$(BUILD)/broken_stage_slack.odb $(OPENROAD) -log $(CHECK_LOGS)/check_stage_slack_broken.log scripts/check_stage_slack.tcl,$(CHECK_LOGS)/check_stage_slack_broken.log)
 
 check-vt-mix: $(BUILD)/5_place.odb
-	$(OPENROAD) -log $(BUILD)/check_vt_mix.log scripts/check_vt_mix.tcl
+	$(OPENROAD) -log $(CHECK_LOGS)/check_vt_mix.log scripts/check_vt_mix.tcl
 
 # every RVT cell swapped for SLVT
 check-vt-mix-broken: $(BUILD)/5_place.odb
-	BREAK=vt_mix $(OPENROAD) -log $(BUILD)/break_vt_mix.log scripts/break_checks.tcl
-	$(call must_fail,Vt mix check,CHECK_DB=$(BUILD)/broken_vt_mix.odb $(OPENROAD) -log $(BUILD)/check_vt_mix_broken.log scripts/check_vt_mix.tcl,$(BUILD)/check_vt_mix_broken.log)
+	BREAK=vt_mix $(OPENROAD) -log $(CHECK_LOGS)/break_vt_mix.log scripts/break_checks.tcl
+	$(call must_fail,Vt mix check,CHECK_DB=$(BUILD)/broken_vt_mix.odb $(OPENROAD) -log $(CHECK_LOGS)/check_vt_mix_broken.log scripts/check_vt_mix.tcl,$(CHECK_LOGS)/check_vt_mix_broken.log)
 
 # gate-level models for Icarus
 # the kit models only its RVT cells; LVT and SLVT cells have the same
@@ -246,7 +256,7 @@ check-latency: $(BUILD)/5_place.odb $(CELL_MODELS)
 
 # cand_valid behind 22 more registers
 check-latency-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
-	BREAK=latency $(OPENROAD) -log $(BUILD)/break_latency.log scripts/break_checks.tcl
+	BREAK=latency $(OPENROAD) -log $(CHECK_LOGS)/break_latency.log scripts/break_checks.tcl
 	$(call must_fail,latency check,$(MAKE) --no-print-directory check-latency CHECK_DB=$(BUILD)/broken_latency.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/latency.log)
 
 # 16 chains shifted at 10 ns with scan_en high, on the newest of the final,
@@ -258,7 +268,7 @@ check-scan-shift: $(BUILD)/5_place.odb $(CELL_MODELS)
 
 # one register of chain 5 holds its scan enable low
 check-scan-shift-broken: $(BUILD)/5_place.odb $(CELL_MODELS)
-	BREAK=scan BREAK_DB=$(SCAN_DB) $(OPENROAD) -log $(BUILD)/break_scan.log scripts/break_checks.tcl
+	BREAK=scan BREAK_DB=$(SCAN_DB) $(OPENROAD) -log $(CHECK_LOGS)/break_scan.log scripts/break_checks.tcl
 	$(call must_fail,scan shift check,$(MAKE) --no-print-directory check-scan-shift CHECK_DB=$(BUILD)/broken_scan.odb CHECKS=$(CHECKS)/broken,$(CHECKS)/broken/scan_shift.log)
 
 # the synthesized netlist from four-state registers through both resets
@@ -277,12 +287,12 @@ check-reset-x-broken: $(BUILD)/1_synth.odb $(CELL_MODELS)
 # spare cells: every one in its place, tied and unloaded, and every register
 # near a complete cluster, on the newest of the final and placed databases
 check-spares: $(BUILD)/5_place.odb
-	CHECK_DB=$(NEWEST_DB) $(OPENROAD) -log $(BUILD)/check_spares.log scripts/check_spares.tcl
+	CHECK_DB=$(NEWEST_DB) $(OPENROAD) -log $(CHECK_LOGS)/check_spares.log scripts/check_spares.tcl
 
 # one cluster removed and one spare input moved onto a register's net
 check-spares-broken: $(BUILD)/5_place.odb
-	BREAK=spares BREAK_DB=$(NEWEST_DB) $(OPENROAD) -log $(BUILD)/break_spares.log scripts/break_checks.tcl
-	$(call must_fail,spare cell check,CHECK_DB=$(BUILD)/broken_spares.odb $(OPENROAD) -log $(BUILD)/check_spares_broken.log scripts/check_spares.tcl,$(BUILD)/check_spares_broken.log)
+	BREAK=spares BREAK_DB=$(NEWEST_DB) $(OPENROAD) -log $(CHECK_LOGS)/break_spares.log scripts/break_checks.tcl
+	$(call must_fail,spare cell check,CHECK_DB=$(BUILD)/broken_spares.odb $(OPENROAD) -log $(CHECK_LOGS)/check_spares_broken.log scripts/check_spares.tcl,$(CHECK_LOGS)/check_spares_broken.log)
 
 checks: check-fanout check-stage-slack check-vt-mix check-latency check-reset-x check-scan-shift check-spares
 checks-broken: check-fanout-broken check-stage-slack-broken check-vt-mix-broken check-latency-broken \
@@ -301,7 +311,13 @@ LAYOUT_SOURCES := rtl constraints Makefile flow/config.mk $(LOAD) flow/floorplan
 	scripts/scan_restitch.tcl scripts/clock_trace.tcl scripts/spare_cells.tcl scripts/spare_plan.tcl
 LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) | cut -c1-12)
 VIEW_RUNS := func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:fast:FF
+VIEW_LAYOUT ?= the layout of commit $(LAYOUT_COMMIT)
 views: $(FINAL)/final.gds
+	$(MAKE) --no-print-directory write-views
+
+# the scripts read the layout from build/mfr under PROJECT_ROOT
+.PHONY: write-views
+write-views:
 	@test -n "$(LAYOUT_COMMIT)" || { echo "views: no commit found for the layout's inputs"; exit 1; }
 	@mkdir -p $(VIEWS)/work
 	# what the views read from outside the repository, so that a later
@@ -311,14 +327,14 @@ views: $(FINAL)/final.gds
 	    $(KIT)/liberty_suppressions.tcl $(KIT)/lib/NLDM/*; } > $(VIEWS)/inputs.txt
 	cp $(FINAL)/final.gds $(VIEWS)/mfr.gds
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/views.log flow/views.tcl
-	sed -i '1i # mfr abstract, written by flow/views.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)' $(VIEWS)/mfr.lef
+	sed -i '1i # mfr abstract, written by flow/views.tcl (make views) from $(VIEW_LAYOUT)' $(VIEWS)/mfr.lef
 	VIEWS_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/read_lef.log flow/views_lef.tcl
 	for run in $(VIEW_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run#*:}; corner=$${corner%%:*}; code=$${run##*:}; \
 	  VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
 	    $(OPENROAD) -log $(VIEWS)/timing_$${mode}_$$code.log flow/views_timing.tcl || exit 1; \
 	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CODE=$$code \
-	    VIEW_HEADER="written by flow/views_timing.tcl and flow/views_model.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)" \
+	    VIEW_HEADER="written by flow/views_timing.tcl and flow/views_model.tcl (make views) from $(VIEW_LAYOUT)" \
 	    tclsh flow/views_model.tcl > $(VIEWS)/model_$${mode}_$$code.log 2>&1 || { cat $(VIEWS)/model_$${mode}_$$code.log; exit 1; }; \
 	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CODE=$$code \
 	    sta -exit -no_init flow/views_check.tcl > $(VIEWS)/check_$${mode}_$$code.log 2>&1 || { cat $(VIEWS)/check_$${mode}_$$code.log; exit 1; }; \
@@ -326,7 +342,7 @@ views: $(FINAL)/final.gds
 	done
 	for mode in func shift; do \
 	  { echo "# mfr constraints of mode $$mode as its timing models were written, without input drivers, at SS;"; \
-	    echo "# written by flow/views_timing.tcl (make views) from the layout of commit $(LAYOUT_COMMIT)"; \
+	    echo "# written by flow/views_timing.tcl (make views) from $(VIEW_LAYOUT)"; \
 	    cat $(VIEWS)/work/mfr_$${mode}_SS.sdc; } > $(VIEWS)/mfr_$$mode.sdc; \
 	done
 	$(MAKE) --no-print-directory check-abstract-broken check-models-broken
@@ -350,14 +366,19 @@ check-abstract-broken:
 # the whole design from the committed files to GDS, its views, then the
 # sign-off command, which compares the committed views with the new ones,
 # and the project's checks on the final layout with their broken twins;
-# every part runs, and the target fails if any of them fails
+# then the same for release 1.4's ECO on that layout; every part runs, and
+# the target fails if any of them fails
 .PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/mfr
+SIGNOFF_ECO1_OUT ?= build/signoff/mfr_eco1
 signoff: final
 	status=0; \
 	$(MAKE) views || status=1; \
 	signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
+	$(MAKE) eco1-views || status=1; \
+	signoff run signoff/mfr_eco1.toml --out $(SIGNOFF_ECO1_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 # scan_en tree in mode shift on the final layout with the sign-off run's
@@ -370,3 +391,5 @@ scan-en-figures:
 	    REPORT=build/checks/scan_en_$$corner.txt \
 	    $(OPENROAD) -log build/checks/scan_en_$$corner.log scripts/scan_en_figures.tcl || exit 1; \
 	done
+
+include eco/eco.mk

@@ -80,7 +80,8 @@ within the frame. The count, not ``rec_tlast``, ends a superblock.
    * - frame ends early (next ``rec_tuser`` on a superblock boundary before the count)
      - framing error; the superblocks sent stand
 
-Each framing error adds one to ERROR_COUNT. The engine always sends every
+Each framing error adds one to ERROR_COUNT, which holds at 0xFFFF from
+release 1.4 (see Registers). The engine always sends every
 candidate of each superblock that it accepts, so a framing error never
 stalls or corrupts later superblocks.
 
@@ -195,7 +196,10 @@ address name           access reset   bits
 0x0D    ERROR_COUNT    RO     0       framing errors
 ======= ============== ====== ======= ====================================================
 
-Unused bits read 0. The counters wrap and are cleared by core reset.
+Unused bits read 0. CAND_COUNT and FRAME_COUNT wrap. From release 1.4,
+DROP_COUNT and ERROR_COUNT hold at 0xFFFF once they reach it, because the
+host reads them seldom and a wrapped count would read as few events; in
+releases 1.0 to 1.3 they wrap as well. Core reset clears every counter.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -697,16 +697,18 @@ NAND2x1         2     gate an enable, add a term to a condition
 NOR2x1          2     the same, for active-low terms
 AOI22x1         1     a 2:1 multiplexer with an inverted select, or an AND-OR term
 OAI22x1         1     the same in OR-AND form
-NAND4xp75       2     detect all ones in four bits of a count
-NOR4xp75        1     combine up to four detections, or a 4-input OR
+NAND4xp75       2     combine up to four detections, or all ones in four true bits
+NOR4xp75        1     detect all ones in four bits read at QN, or a 4-input OR
 XOR2x1          1     a compare or a toggle
 SDFHx1          1     one register
 TIELOx1         2     ties for the cluster's inputs, one a row
 =============== ===== ===========================================================
 
-A 16-bit counter that must stop at its maximum needs four NAND4 and one
-NOR4 for the all-ones detect and one gate for the enable, so two
-neighbouring clusters hold such a change. The cells are LVT, the Vt of the
+A 16-bit counter that must stop at its maximum needs an all-ones detect
+over its bits and one gate for its enable. The scan registers (SDFHx1) give
+only QN, so the detect is a NOR over sixteen QNs: a NOR4 and two NOR2 in
+each of two neighbouring clusters, joined by a NAND4 and an inverter, which
+is how release 1.4 uses them (Counter saturation, release 1.4). The cells are LVT, the Vt of the
 flow's registers and buffers, at the drives of the delay figures below.
 
 Every spare input is tied low through its row's tie cell, so no output
@@ -744,6 +746,28 @@ The 63 clusters hold 882 spare cells and 126 ties, about 1.5% of the
 placed cells, in about 130 um2 (1.6% of the cell area). Their leakage and
 the spare registers' clock power are given in the run record of release
 1.3.
+
+Counter saturation, release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4, DROP_COUNT and ERROR_COUNT hold at 0xFFFF once they reach
+it, and CAND_COUNT and FRAME_COUNT keep wrapping. Core reset clears every
+counter, as before. The RTL gates each of the two increments with the
+count's own all-ones term::
+
+   drop_count <= drop_count + {15'd0, evt_drop_q && (drop_count != 16'hFFFF)};
+
+The change is a metal-only ECO on release 1.3's routed layout. Release
+1.3's RTL, bench, model, constraints and flow stay as they are, so that
+``make`` still builds its layout; the change lives as patches in ``eco/``
+that ``make`` applies to a copy. Each counter takes eleven spare cells of
+two clusters: a NOR4 and two NOR2 in each cluster detect all ones over
+eight QNs, a NAND4 and an inverter join the halves, an inverter gives the
+event register's true output, and a NAND2 holds the event's QN high at the
+incrementer once the count is full. The four event inputs of each
+incrementer move from the event register's QN to that NAND2, so the
+increment is gated exactly where the RTL gates it. The clusters and pins
+are listed in ``eco/eco1_spares.txt``.
 
 Derivation of the main sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
