@@ -41,6 +41,20 @@ def lef_sizes(paths):
     return sizes
 
 
+# fills a box given in um, clipped to the image
+def painter(image, x_origin, y_origin, scale):
+    height_px, width_px, _ = image.shape
+
+    def paint(x, y, w, h, colour):
+        left = int((x - x_origin) * scale)
+        right = max(left + 1, int((x + w - x_origin) * scale))
+        top = height_px - int((y + h - y_origin) * scale)
+        bottom = max(top + 1, height_px - int((y - y_origin) * scale))
+        image[max(top, 0):max(bottom, 0), max(left, 0):max(right, 0)] = colour
+
+    return paint
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -67,12 +81,7 @@ def main():
     height_px = int(round((die[3] - die[1]) * scale))
     image = np.full((height_px, width_px, 3), 255, dtype=np.uint8)
 
-    def paint(x, y, w, h, colour):
-        left = int((x - die[0]) * scale)
-        right = max(left + 1, int((x + w - die[0]) * scale))
-        top = height_px - int((y + h - die[1]) * scale)
-        bottom = max(top + 1, height_px - int((y - die[1]) * scale))
-        image[max(top, 0):bottom, max(left, 0):right] = colour
+    paint = painter(image, die[0], die[1], scale)
 
     # keep-out, as the routing blockage on M1
     for x0, y0, x1, y1 in re.findall(r"-\s+LAYER\s+M1\s+RECT\s*\(\s*(\d+)\s+(\d+)\s*\)\s*\(\s*(\d+)\s+(\d+)", text):

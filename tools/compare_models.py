@@ -13,8 +13,8 @@ ATTRIBUTE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*)"?\s*;')
 VALUES = re.compile(r'^\s*values\s*\((.*)\)\s*;')
 
 
-# an arc is a pin's timing group, named by its related pin and timing type,
-# and each of its tables; pin capacitances count as arcs too
+# a table of a pin's timing group, named by its related pin and timing
+# type, or a pin capacitance
 def arcs(path):
     found = {}
     stack = []
@@ -60,7 +60,7 @@ def main():
         old = arcs(old_path)
         new = arcs(new_path)
         if set(old) != set(new):
-            sys.exit("compare_models: %s: arcs differ: %s" % (name, sorted(set(old) ^ set(new))[:5]))
+            sys.exit("compare_models: %s: tables differ: %s" % (name, sorted(set(old) ^ set(new))[:5]))
         largest = 0.0
         where = ""
         for key in old:
@@ -71,7 +71,7 @@ def main():
                     largest = abs(first - second)
                     where = key
         worst = max(worst, largest)
-        print("%-24s %5d arcs, largest difference %.3f (ps or fF) at %s" % (name, len(old), largest, where or "-"))
+        print("%-24s %5d tables, largest difference %.3f (ps or fF) at %s" % (name, len(old), largest, where or "-"))
     print("largest difference over %d libraries: %.3f" % (len(libraries), worst))
 
 
