@@ -7,8 +7,9 @@ failing case and led to a change of the plan. A second reading of the plan
 added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
 changed the design or its flow, B1 a finding of the bench, H1 to H3
 findings on the hand-off views and constraints of release 1.0, and P1 and
-P2 findings of release 1.1's power and hold analysis, and S1 to S4
-findings of the review of release 1.2. The last
+P2 findings of release 1.1's power and hold analysis, S1 to S4
+findings of the review of release 1.2, and E1 the change request of
+release 1.4. The last
 column names the test or run that covers the row; a row whose test does not
 exist yet says so.
 
@@ -348,3 +349,16 @@ Findings
        ``make views`` now records the tools' versions and the hashes of
        the final DEF and the kit files it reads. The cause is still open.
      - run record "Release 1.3"; README, open items
+   * - E1
+     - DROP_COUNT and ERROR_COUNT wrapped at 0xFFFF, so a host that reads
+       them seldom could read a large count of drops or errors as a few.
+     - moderate
+     - Release 1.4: both hold at 0xFFFF (interface, Registers), made as a
+       metal-only ECO on release 1.3's layout route-10 with 22 spare
+       cells (``make eco1`` at commit b4c6713, layout eco1-1, views at
+       64a976f); release 1.3 stays buildable from the same commit.
+     - bench runs ``test=malformed,then=saturate_drop`` and
+       ``test=frames,then=saturate_error`` (fail on release 1.3's RTL);
+       sign-off runs full-11 (``mfr``), eco1-full-1 and release run rel-5
+       (``mfr_eco1``);
+       run record "Release 1.4"

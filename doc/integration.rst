@@ -8,9 +8,11 @@ on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-The block is signed off on layout route-10 (release 1.3), whose sign-off
-run full-10 passed every check (run record "Release 1.3", in the run
-records). Release 1.3 adds 63 clusters of spare cells for metal-only
+Release 1.4 is layout eco1-1, a metal-only change of release 1.3's layout
+route-10 in which DROP_COUNT and ERROR_COUNT hold at 0xFFFF (Release 1.4,
+below). Its placement, pins, outline, clock tree and abstract are those of
+route-10, and its timing models lie within 1.24 ps of route-10's. Both
+layouts are signed off (run record "Release 1.4"). Release 1.3 adds 63 clusters of spare cells for metal-only
 changes and keeps at least 6 ps of hold at FF; its ports, budgets, pins,
 outline, abstract openings and chains' lengths are those of release 1.2
 (layout route-8). Figures say which layout or run they were
@@ -569,6 +571,43 @@ The GDS holds the macros as empty cells, since the kit has no layout of
 them, and DRC and LVS read them as their LEF pins. On full-10 the DRC deck ran on
 54 of the die's 270 windows, and LVS traced metal and vias to the cell pins
 without extracting devices, since the kit has no LVS deck.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the configuration registers only. DROP_COUNT and
+ERROR_COUNT hold at 0xFFFF once they reach it instead of wrapping, so host
+software should read 0xFFFF as 65,535 events or more. CAND_COUNT and
+FRAME_COUNT still wrap, and core reset still clears every counter. Nothing
+else in the ports' function changes.
+
+The change uses 22 spare cells of four clusters near the ring node and
+reroutes 65 nets. No cell was added, moved or removed, and fill, taps,
+pins, outline and the clock tree are unchanged, so a chip floorplan built
+around release 1.3 takes release 1.4 as it is. The abstract is identical
+to release 1.3's (views/eco1/mfr.lef), and so are the budgets in the SDCs
+of both modes. Each budget now refers to another register at the same
+mean clock arrival (within 0.65 ps), because the new wires' coupling moved
+the arrivals slightly.
+
+The timing models of release 1.4 (views/eco1/) were compared with release
+1.3's (views/) arc by arc, every delay, constraint and capacitance table,
+with ``tools/compare_models.py``. The largest change in each max library:
+
+========= ======= ================ ==============================================
+library   tables  largest change   where
+========= ======= ================ ==============================================
+func SS   1,366   1.24 ps          ``scan_out[15]`` from ``ring_clk``, rise
+func TT   1,366   0.85 ps          ``scan_out[15]`` from ``ring_clk``, fall
+func FF   1,366   0.62 ps          ``scan_out[15]`` from ``ring_clk``, fall
+shift SS  1,438   1.24 ps          ``scan_out[15]`` from ``ring_clk``, rise
+shift FF  1,438   0.64 ps          ``scan_in[6]`` setup to ``core_clk``
+========= ======= ================ ==============================================
+
+No min library changed more than its max library (1.12 ps at SS).
+``scan_out[15]`` leaves the block on the south edge beside the clusters
+that the error counter uses. A chip timed with release 1.3's views should
+be timed again with release 1.4's, but no arc moved by more than 1.24 ps.
 
 Open items
 ----------

@@ -826,6 +826,12 @@ repair round run again at commit b1f4874 and its views committed at
 b8e41ca. Its sign-off run full-10 and its release sign-off run rel-4
 passed, with the RTL and bench of release 1.2.
 
+Release 1.4 is layout eco1-1: release 1.3's route-10 with the saturating
+counters (Counter saturation, release 1.4) made in metal alone by ``make
+eco1`` at commit b4c6713, with its views committed at 64a976f. ``make
+signoff`` on a clean checkout of commit 64a976f signed off both layouts: full-11 at
+``mfr`` and eco1-full-1 at ``mfr_eco1``, whose release run rel-5 passed.
+
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:
 

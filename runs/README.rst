@@ -51,11 +51,13 @@ route-9   place-8                GDS        63,158    +28.3    0        +12.0   
                                  (k)
 route-10  route-9, extraction    GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
           apart (l)
+eco1-1    route-10, saturating   GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
+          counters (m)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
-(c) from the whole sign-off run on the layout (full-1 to full-10), fillers left out.
+(c) from the whole sign-off run on the layout (full-1 to full-11 and eco1-full-1), fillers left out.
 (d) built with a filler setting that was not committed at the time; the
 committed flow has it since route-2.
 (e) ``make signoff`` on a clean checkout of commit 98920b9.
@@ -74,6 +76,9 @@ left out); its repair round lost the router's patches and sign-off run
 full-9 failed LVS on it (release 1.3's run record).
 (l) the repair round of commit b1f4874 and the stages after it, run again
 on route-9's routed database (release 1.3).
+(m) ``make eco1`` on a clean checkout of commit b4c6713: release 1.4's
+metal-only ECO on route-10's final database, 22 spare cells used and 65
+nets routed again; figures from its sign-off run eco1-full-1.
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
@@ -89,12 +94,16 @@ clock gate duty, and the hold buffers of route-4's scan chains),
 ``release_1_1.rst`` (route-6, full-6 and the release run rel-2),
 ``release_1_2.rst`` (route-7, route-8, full-7 and full-8),
 ``release_1_3.rst`` (place-8, route-9, route-10, full-9, full-10 and the
-release run rel-4),
+release run rel-4), ``release_1_4.rst`` (eco1-trial, eco1-1, full-11,
+eco1-full-1 and the release run rel-5),
 ``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
 clocks) and ``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched
 again after the clock tree). The layout picture of route-10's cells by unit,
 with the spare cell clusters framed, is ``place.png``, made by
 ``scripts/layout_picture.py`` from the final DEF, and the routed one of
 route-10 is ``final.png``, made by
-``scripts/gds_picture.py`` from the GDS. ``signoff.csv`` holds the main
-figures of full-10, written by ``signoff run --record``.
+``scripts/gds_picture.py`` from the GDS; ``eco1.png`` shows the spare
+cells that release 1.4 uses and its new wires, made by
+``scripts/eco_picture.py`` from eco1-1's DEF. ``signoff.csv`` holds the main
+figures of full-11 (``mfr``) and eco1-full-1 (``mfr_eco1``), written by
+``signoff run --record``.
