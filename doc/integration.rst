@@ -268,8 +268,11 @@ output buffer, clears the counters and the core's copy of the configuration,
 and keeps the ring registers. The next frame must start with a
 ``rec_tuser`` beat. A ring reset alone returns the ring registers to their
 reset values (engine disabled) and loses the packet in the node, while the
-core finishes its current frame with its active set. Both together start the
-engine as after power-up.
+core finishes its current frame with its active set; a frame that starts
+before the reset values reach the core takes the core's staged set. Both
+together start the engine as after power-up when ``core_rst_n`` rises at
+least 8 ``ring_clk`` cycles after ``ring_rst_n`` falls (Charadrius-MFR
+specification, Resets).
 
 Configuration ring
 ------------------

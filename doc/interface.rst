@@ -57,7 +57,8 @@ Framing
 ~~~~~~~
 
 The unpacker counts beats within a superblock (0 to 31) and superblocks
-within the frame. The count, not ``rec_tlast``, ends a superblock.
+within the frame. The count, not ``rec_tlast``, ends a superblock. The
+engine is enabled when the core's staged set has enable = 1.
 
 .. list-table::
    :header-rows: 1
@@ -68,20 +69,21 @@ within the frame. The count, not ``rec_tlast``, ends a superblock.
    * - ``rec_tuser`` beat, engine enabled, size valid
      - the staged set becomes the frame's active set, and the beat is beat 0 of superblock (0, 0)
    * - ``rec_tuser`` beat while the engine is disabled
-     - the beat waits on the port (``rec_tready`` low) until a set with enable = 1 arrives
+     - outside a frame, the beat waits on the port (``rec_tready`` low) until a set with enable = 1 arrives. Inside a frame, the beat and at most one more are taken and wait in the engine, and the frame takes the first set with enable = 1
    * - ``rec_tuser`` beat with W8 or H8 zero or over the limit (512, 544)
      - the frame is dropped: its beats are taken and discarded up to the next ``rec_tuser``, and DROP_COUNT counts it
    * - ``rec_tuser`` beat inside a superblock
-     - framing error; the unfinished superblock is completed with code-0 records, then the new frame starts with this beat
+     - framing error; the unfinished superblock is completed with code-0 records whose vectors are 0, then the new frame starts with this beat
    * - ``rec_tlast`` not on beat 31, or missing on it
      - framing error; nothing else changes
    * - beat after the frame's last superblock, or before the first ``rec_tuser`` after reset
-     - framing error for each beat; the beat is discarded while the engine is enabled, and waits on the port while it is disabled
+     - one framing error for each beat, whatever its ``rec_tlast``; the beat is discarded while the engine is enabled, and waits on the port while it is disabled
    * - frame ends early (next ``rec_tuser`` on a superblock boundary before the count)
      - framing error; the superblocks sent stand
 
-Each framing error adds one to ERROR_COUNT, which holds at 0xFFFF from
-release 1.4 (see Registers). The engine always sends every
+The beats of a dropped frame, its ``rec_tuser`` beat included, are not
+checked for framing errors. Each framing error adds one to ERROR_COUNT,
+which holds at 0xFFFF from release 1.4 (see Registers). The engine always sends every
 candidate of each superblock that it accepts, so a framing error never
 stalls or corrupts later superblocks.
 
@@ -191,7 +193,7 @@ address name           access reset   bits
                                       [3] frame active
 0x09    CAND_COUNT_LO  RO     0       candidates sent, bits 15:0
 0x0A    CAND_COUNT_HI  RO     0       candidates sent, bits 31:16
-0x0B    FRAME_COUNT    RO     0       frames accepted
+0x0B    FRAME_COUNT    RO     0       frames started by the unpacker
 0x0C    DROP_COUNT     RO     0       frames dropped for their size
 0x0D    ERROR_COUNT    RO     0       framing errors
 ======= ============== ====== ======= ====================================================
@@ -200,6 +202,13 @@ Unused bits read 0. CAND_COUNT and FRAME_COUNT wrap. From release 1.4,
 DROP_COUNT and ERROR_COUNT hold at 0xFFFF once they reach it, because the
 host reads them seldom and a wrapped count would read as few events; in
 releases 1.0 to 1.3 they wrap as well. Core reset clears every counter.
+FRAME_COUNT, DROP_COUNT, ERROR_COUNT and STATUS[3] follow the unpacker,
+which holds up to two beats that the port has accepted, so while the engine
+has no room they can leave out the last two beats accepted. A ring reset
+clears neither the counters nor the core's status: STATUS and the counters
+read 0 from the ring reset until the first status transfer after the ring
+acts. While the core is held in reset no transfer completes, so after a
+ring reset they read 0 all along.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -236,5 +245,6 @@ core reset during a transfer               the ring node completes the handshake
 
 STATUS[0] (drained) is set when the engine holds no record, superblock or
 candidate and the candidate port is idle. STATUS[2] (core loaded) is set once
-the core has received a set since its reset. STATUS[3] is set between a
-frame's first beat and its last superblock's last beat.
+the core has received a set since its reset. STATUS[3] is set from the
+unpacker's start of a frame to its last superblock's last beat, and stays
+clear while a frame is dropped.

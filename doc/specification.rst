@@ -493,6 +493,9 @@ core_clk     0.909 ns   every unit but the   10 ns in mode shift
 ring_clk     10 ns      ring node            asynchronous to core_clk
 ============ ========== ==================== ==============================
 
+Mode func is specified at these two periods, with any phase between the
+clocks.
+
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. Cells and nets are derated by 5% early and late, and the macros, which
 have only a typical view, by 10%.
@@ -610,9 +613,18 @@ core_rst_n alone    every core control register resets: the superblocks in
 ring_rst_n alone    the ring registers return to their reset values (engine
                     disabled), the packet in the node is lost and
                     ``ring_out_valid`` is low. The core finishes its current
-                    frame with its active set; its next frame waits for a
-                    commit with the engine enabled.
-both                both of the above; the engine starts as after power-up.
+                    frame with its active set. The core keeps its staged
+                    set until the ring's reset values reach it, within one
+                    ``ring_clk`` cycle after the ring acts. A frame that
+                    starts before then takes that set, and later frames
+                    wait for a commit with the engine enabled.
+both, with          both of the above; the engine starts as after
+``core_rst_n``      power-up. If ``core_rst_n`` rises sooner, the core can
+rising at least 8   take the set committed before the ring reset, until the
+``ring_clk`` cycles ring's reset values reach it.
+after
+``ring_rst_n``
+falls
 =================== ======================================================
 
 Minimum reset lengths, with both clocks running:
