@@ -153,14 +153,15 @@ early: $(BUILD)/5_place.odb
 	signoff run signoff/mfr.toml --early $(BUILD)/5_place.odb --out build/signoff/early -j 4
 
 # continuous integration: sign-off's project and function checks with
-# coverage and mutants, release 1.4's patched design and bench, the flow
-# through placement with its own checks, the
+# coverage and mutants, the patched design and bench of releases 1.4 and
+# 1.5, the flow through placement with its own checks, the
 # floorplan check and its deliberate failure, the early sign-off on the
 # placed database, and the project's checks on it
 ci:
 	signoff run signoff/mfr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 4
-	$(MAKE) eco1-source
+	$(MAKE) eco1-source eco2-source
 	signoff run signoff/mfr_eco1.toml --only design,bench --out build/signoff/eco1_function -j 4
+	signoff run signoff/mfr_eco2.toml --only design,bench --out build/signoff/eco2_function -j 4
 	$(MAKE) check-floorplan check-floorplan-broken early checks
 
 clean-flow:
@@ -363,22 +364,40 @@ check-abstract-broken:
 	  $(VIEWS)/mfr.lef > $(CHECKS)/broken_abstract.lef
 	$(call must_fail,abstract check,VIEWS_DIR=$(VIEWS) VIEWS_LEF=$(CHECKS)/broken_abstract.lef $(OPENROAD) -log $(CHECKS)/read_lef_broken.log flow/views_lef.tcl,$(CHECKS)/read_lef_broken.log)
 
-# the whole design from the committed files to GDS, its views, then the
-# sign-off command, which compares the committed views with the new ones,
-# and the project's checks on the final layout with their broken twins;
-# then the same for release 1.4's ECO on that layout; every part runs, and
-# the target fails if any of them fails
+# the whole design from the committed files to GDS, and the layouts of
+# releases 1.4 and 1.5, each a metal-only ECO of the one before; then, for
+# the three layouts side by side, the views and the sign-off command, which
+# compares the committed views with the new ones, each with its log under
+# build/signoff; beside them, one layout after another, the project's checks
+# with their broken twins. Only the checks evaluate the stages' stamps, so
+# the parts that run side by side never write the same file. Every part
+# runs, and the target fails if any of them fails
 .PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/mfr
 SIGNOFF_ECO1_OUT ?= build/signoff/mfr_eco1
-signoff: final
+SIGNOFF_ECO2_OUT ?= build/signoff/mfr_eco2
+SIGNOFF_JOBS ?= 4
+signoff: final eco1 eco2
+	@mkdir -p build/signoff
 	status=0; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	{ $(MAKE) --no-print-directory write-views && \
+	  signoff run signoff/mfr.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); } \
+	  > build/signoff/mfr.log 2>&1 & mfr=$$!; \
+	{ $(MAKE) --no-print-directory eco1-write-views && \
+	  signoff run signoff/mfr_eco1.toml --out $(SIGNOFF_ECO1_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); } \
+	  > build/signoff/mfr_eco1.log 2>&1 & eco1=$$!; \
+	{ $(MAKE) --no-print-directory eco2-write-views && \
+	  signoff run signoff/mfr_eco2.toml --out $(SIGNOFF_ECO2_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); } \
+	  > build/signoff/mfr_eco2.log 2>&1 & eco2=$$!; \
 	$(MAKE) -k check-floorplan check-floorplan-broken checks checks-broken || status=1; \
-	$(MAKE) eco1-views || status=1; \
-	signoff run signoff/mfr_eco1.toml --out $(SIGNOFF_ECO1_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) eco2-checks || status=1; \
+	for config in mfr mfr_eco1 mfr_eco2; do \
+	  case $$config in mfr) job=$$mfr;; mfr_eco1) job=$$eco1;; mfr_eco2) job=$$eco2;; esac; \
+	  wait $$job || status=1; \
+	  echo "== $$config: views and sign-off (build/signoff/$$config.log)"; \
+	  grep -E '^(views check|FAIL|OPEN|SIGNOFF)' build/signoff/$$config.log || tail -n 20 build/signoff/$$config.log; \
+	done; \
 	exit $$status
 
 # scan_en tree in mode shift on the final layout with the sign-off run's
@@ -393,3 +412,4 @@ scan-en-figures:
 	done
 
 include eco/eco.mk
+include eco/eco2.mk

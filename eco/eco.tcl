@@ -1,7 +1,12 @@
+# a metal-only ECO of a routed release: ECO_NAME names it (its messages, new
+# nets and reports), ECO_START is the database that it changes, ECO_MAP the
+# map of spare cells and moved loads, and ECO_DIR the folder of its results,
+# which holds the netlist difference
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 set eco $::env(ECO_DIR)
-load_stage $final_dir/final.odb
+set eco_name $::env(ECO_NAME)
+load_stage $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
@@ -17,22 +22,22 @@ proc find_pin {ref} {
   set cut [string last / $ref]
   set name [string range $ref 0 [expr {$cut - 1}]]
   if {![info exists instance($name)]} {
-    error "eco1: no instance $name"
+    error "$::eco_name: no instance $name"
   }
   set iterm [$instance($name) findITerm [string range $ref [expr {$cut + 1}] end]]
   if {$iterm eq "NULL"} {
-    error "eco1: no pin $ref"
+    error "$::eco_name: no pin $ref"
   }
   return $iterm
 }
 
-# a net named by a pin is release 1.3's, any other name a new one
+# a net named by a pin is the starting database's, any other name a new one
 proc find_net {ref} {
   global block
   if {[string first / $ref] >= 0} {
     set net [[find_pin $ref] getNet]
     if {$net eq "NULL"} {
-      error "eco1: $ref is unconnected"
+      error "$::eco_name: $ref is unconnected"
     }
     return $net
   }
@@ -54,41 +59,44 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 if {![llength $changed]} {
-  error "eco1: the netlist difference names no changed register"
+  error "$::eco_name: the netlist difference names no changed register"
 }
 
 # the map
 set moves {}
+set pin_moves {}
 set uses {}
-set map [expr {[info exists ::env(ECO_MAP)] ? $::env(ECO_MAP) : "$::env(PROJECT_ROOT)/eco/eco1_spares.txt"}]
-set file [open $map]
+set file [open $::env(ECO_MAP)]
 foreach line [split [read $file] "\n"] {
   set line [string trim $line]
   if {$line eq "" || [string match #* $line]} continue
   set words [regexp -all -inline {\S+} $line]
-  if {[lindex $words 0] eq "move"} {
-    lappend moves [lindex $words 1] [lindex $words 2]
-  } else {
-    lappend uses [lindex $words 0] [lrange $words 1 end]
+  switch -- [lindex $words 0] {
+    move {lappend moves [lindex $words 1] [lindex $words 2]}
+    pin {lappend pin_moves [lindex $words 1] [lindex $words 2]}
+    default {lappend uses [lindex $words 0] [lrange $words 1 end]}
   }
 }
 close $file
+if {![llength $moves] && ![llength $pin_moves]} {
+  error "$::eco_name: the map moves no load"
+}
 
 # every used pin of a spare is an input on one of its cluster's ties or an
 # open output
 foreach {name pins} $uses {
   if {![info exists instance($name)] || ![is_spare $instance($name)]} {
-    error "eco1: $name is no spare cell"
+    error "$::eco_name: $name is no spare cell"
   }
   foreach pair $pins {
     lassign [split $pair =] pin ref
     set iterm [find_pin $name/$pin]
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_lo_* [$net getName]])} {
-      error "eco1: $name/$pin is not on a tie"
+      error "$::eco_name: $name/$pin is not on a tie"
     }
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      error "eco1: $name/$pin already drives [$net getName]"
+      error "$::eco_name: $name/$pin already drives [$net getName]"
     }
   }
 }
@@ -106,8 +114,25 @@ foreach {ref name} $moves {
     if {[is_spare [$iterm getInst]]} continue
     $iterm disconnect
     $iterm connect $new
-    puts "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$old getName] to $name"
+    puts "$::eco_name: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$old getName] to [$new getName]"
   }
+}
+
+# single input pins move to the net of another pin
+foreach {ref to} $pin_moves {
+  set iterm [find_pin $ref]
+  if {![$iterm isInputSignal]} {
+    error "$::eco_name: $ref is no input"
+  }
+  set old [$iterm getNet]
+  set new [find_net $to]
+  if {$old eq "NULL" || $old eq $new} {
+    error "$::eco_name: $ref is unconnected or already on [$new getName]"
+  }
+  lappend touched $old $new
+  $iterm disconnect
+  $iterm connect $new
+  puts "$::eco_name: $ref moves from [$old getName] to [$new getName]"
 }
 
 # spare pins leave their ties for the new nets; the spares and ties stay
@@ -131,7 +156,7 @@ foreach {name pins} $uses {
   }
   $inst setDoNotTouch 1
   lassign [$inst getLocation] x y
-  puts [format "eco1: %s (%s) at %.3f %.3f um: %s" $name [[$inst getMaster] getName] \
+  puts [format "$::eco_name: %s (%s) at %.3f %.3f um: %s" $name [[$inst getMaster] getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pins]
 }
 
@@ -139,8 +164,28 @@ foreach {name pins} $uses {
 # changed ones
 set reached {}
 set front {}
-foreach {ref name} $moves {
-  lappend front [find_net $name]
+
+# a register that an input reaches counts as reached, a copy that placement
+# made of a register ($cloneN) as its original; a gate passes the search on
+# to its outputs
+proc follow {inst} {
+  global reached front
+  if {[[$inst getMaster] isSequential]} {
+    lappend reached [regsub {\$clone[0-9]+$} [string map {\\ {}} [$inst getName]] {}]
+    return
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend front [$output getNet]
+    }
+  }
+}
+
+foreach {ref to} $moves {
+  lappend front [find_net $to]
+}
+foreach {ref to} $pin_moves {
+  follow [[find_pin $ref] getInst]
 }
 array set seen {}
 while {[llength $front]} {
@@ -148,24 +193,16 @@ while {[llength $front]} {
   if {[info exists seen($net)]} continue
   set seen($net) 1
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend reached [string map {\\ {}} [$inst getName]]
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend front [$output getNet]
-      }
+    if {[$iterm isInputSignal]} {
+      follow [$iterm getInst]
     }
   }
 }
 set reached [lsort -unique $reached]
 if {$reached ne [lsort -unique $changed]} {
-  error "eco1: the moved loads reach [llength $reached] registers, the netlist difference changes [llength $changed]: [join $reached] against [join $changed]"
+  error "$::eco_name: the moved loads reach [llength $reached] registers, the netlist difference changes [llength $changed]: [join $reached] against [join $changed]"
 }
-puts "eco1: the moved loads reach the [llength $reached] changed registers and no other"
+puts "$::eco_name: the moved loads reach the [llength $reached] changed registers and no other"
 
 # only the touched nets lose their wires
 set touched [lsort -unique $touched]
@@ -174,7 +211,7 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco1: [llength $touched] nets routed again: [join [lsort [lmap net $touched {$net getName}]]]"
+puts "$::eco_name: [llength $touched] nets routed again: [join [lsort [lmap net $touched {$net getName}]]]"
 global_route -end_incremental
 
 # kept wiring leaves its rule for the route, as in the repair rounds
@@ -188,10 +225,10 @@ foreach net [$block getNets] {
 }
 
 # a pin without access point (DRT-1231) gets its cell's nets routed again
-for {set attempt 1} {[catch {detailed_route -output_drc $eco/eco1_drc.rpt -verbose 1} message]} {incr attempt} {
+for {set attempt 1} {[catch {detailed_route -output_drc $eco/${eco_name}_drc.rpt -verbose 1} message]} {incr attempt} {
   set pins [lsort -unique [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {set pin}]]
   if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
-    error "eco1: detailed route stopped ($message)"
+    error "$::eco_name: detailed route stopped ($message)"
   }
   global_route -start_incremental
   foreach pin $pins {
@@ -202,7 +239,7 @@ for {set attempt 1} {[catch {detailed_route -output_drc $eco/eco1_drc.rpt -verbo
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "eco1: $pin had no access point, its cell's nets are routed again"
+    puts "$::eco_name: $pin had no access point, its cell's nets are routed again"
   }
   global_route -end_incremental
 }
@@ -217,16 +254,24 @@ file mkdir $eco/mfr
 write_db $eco/mfr/final.odb
 write_def $eco/mfr/final.def
 set ::env(EXTRACT_DB) $eco/mfr/final.odb
-set ::env(EXTRACT_SPEF) $eco/eco1.spef
-file delete $eco/eco1.spef
-exec openroad -exit -no_init -threads 8 -log $eco/eco1_extract.log $::env(PROJECT_ROOT)/flow/extract.tcl >& /dev/null
-read_corner_parasitics $eco/eco1.spef
+set ::env(EXTRACT_SPEF) $eco/$eco_name.spef
+file delete $eco/$eco_name.spef
+exec openroad -exit -no_init -threads 8 -log $eco/${eco_name}_extract.log $::env(PROJECT_ROOT)/flow/extract.tcl >& /dev/null
+read_corner_parasitics $eco/$eco_name.spef
 
-stage_report eco1 [concat [clock_figures] [list router_markers $markers spares_used [expr {[llength $uses] / 2}] nets_touched [llength $touched]]]
-report_checks -path_delay max -scenes slow -through [get_nets eco1_*] -format full_clock_expanded -fields {slew cap fanout}
-report_checks -path_delay min -scenes fast -through [get_nets eco1_*] -format full_clock_expanded
+stage_report $eco_name [concat [clock_figures] [list router_markers $markers spares_used [expr {[llength $uses] / 2}] \
+  pins_moved [expr {[llength $pin_moves] / 2}] nets_touched [llength $touched]]]
+
+# the worst paths through the new nets, or through the moved pins where the
+# ECO makes no net
+set through [get_nets -quiet ${eco_name}_*]
+if {![llength $through]} {
+  set through [get_pins [lmap {ref to} $pin_moves {string map {\\ {}} $ref}]]
+}
+report_checks -path_delay max -scenes slow -through $through -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -through $through -format full_clock_expanded
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 if {$markers} {
-  error "eco1: detailed route left $markers markers"
+  error "$::eco_name: detailed route left $markers markers"
 }
