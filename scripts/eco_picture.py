@@ -2,9 +2,11 @@
 """Draw the part of a routed DEF that an ECO changed as a PNG: the cells
 around the change in grey, the registers that it changes in blue, its
 spare cells in red (unused spares in black), and the wires of every net
-that joins those spares.
+that joins those spares. Given an ECO map (@MAP) in place of the new nets'
+prefix, the cells whose pins the map moves are drawn in red, and the wires
+of the nets that those pins are on now.
 
-usage: eco_picture.py DEF PNG NET_PREFIX REGISTER_PATTERN X0 Y0 X1 Y1 [SCALE_PX_PER_UM]
+usage: eco_picture.py DEF PNG NET_PREFIX|@MAP REGISTER_PATTERN X0 Y0 X1 Y1 [SCALE_PX_PER_UM]
 """
 
 import os
@@ -38,15 +40,29 @@ def main():
     paint = painter(image, window[0], window[1], scale)
 
     # spares joined to a net of the change, then the wires of every net on
-    # those spares but the ties
+    # those spares but the ties; or the cells whose pins a map moves, and
+    # the nets on those pins
     nets = re.findall(r"^\s*-\s+(\S+)(.*?);\s*$", re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)[1], re.M | re.S)
     used = set()
-    for name, body in nets:
-        if name.startswith(prefix):
-            used.update(re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", body))
+    moved = set()
+    if prefix.startswith("@"):
+        for line in open(prefix[1:]):
+            words = line.split()
+            if words and words[0] == "pin":
+                cell, pin = words[1].rsplit("/", 1)
+                used.add(cell)
+                moved.add((cell, pin))
+    else:
+        for name, body in nets:
+            if name.startswith(prefix):
+                used.update(re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", body))
     wires = []
     for name, body in nets:
-        if re.match(r"spare_\d+_\d+_lo_", name) or not used & set(re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", body)):
+        if moved:
+            pins = {(cell.replace("\\", ""), pin) for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)}
+            if not moved & pins:
+                continue
+        elif re.match(r"spare_\d+_\d+_lo_", name) or not used & set(re.findall(r"\(\s*(spare_\S+)\s+\S+\s*\)", body)):
             continue
         for segment in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+(?:\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)", body):
             layer, x0, y0, x1, y1 = segment
@@ -54,7 +70,7 @@ def main():
             y1 = y0 if y1 == "*" else y1
             wires.append([int(value) / units for value in (x0, y0, x1, y1)])
     if not used or not wires:
-        sys.exit("eco_picture: no spare or wire on the nets named %s*" % prefix)
+        sys.exit("eco_picture: no changed cell or wire for %s" % prefix)
 
     components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
     for name, master, x, y in re.findall(r"-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", components):
@@ -77,7 +93,7 @@ def main():
         paint(min(x0, x1) - 0.05, min(y0, y1) - 0.05, abs(x1 - x0) + 0.1, abs(y1 - y0) + 0.1, WIRE)
 
     write_png(png_path, image)
-    print("eco_picture: %d spares and %d wire segments drawn" % (len(used), len(wires)))
+    print("eco_picture: %d changed cells and %d wire segments drawn" % (len(used), len(wires)))
 
 
 if __name__ == "__main__":
