@@ -1,5 +1,5 @@
 # mfr constraints of mode shift as its timing models were written, without input drivers, at SS;
-# written by flow/views_timing.tcl (make views) from the layout of commit b4c671325691
+# written by flow/views_timing.tcl (make views) from the layout of commit 3a264e3581d8
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

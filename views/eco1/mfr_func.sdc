@@ -1,5 +1,5 @@
 # mfr constraints of mode func as its timing models were written, without input drivers, at SS;
-# written by flow/views_timing.tcl (make views) from the eco1 layout of commit b4c671325691 (make eco1-views)
+# written by flow/views_timing.tcl (make views) from the eco1 layout of commit 3a264e3581d8 (make eco1-views)
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
