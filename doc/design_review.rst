@@ -8,8 +8,8 @@ added rows C1 to C3. Rows L1 to L7 are findings of the layout runs that
 changed the design or its flow, B1 a finding of the bench, H1 to H3
 findings on the hand-off views and constraints of release 1.0, and P1 and
 P2 findings of release 1.1's power and hold analysis, S1 to S4
-findings of the review of release 1.2, and E1 the change request of
-release 1.4. The last
+findings of the review of release 1.2, E1 the change request of
+release 1.4, and E2 the fault report that release 1.5 mends. The last
 column names the test or run that covers the row; a row whose test does not
 exist yet says so.
 
@@ -362,3 +362,21 @@ Findings
        sign-off runs full-11 (``mfr``), eco1-full-1 and release run rel-5
        (``mfr_eco1``);
        run record "Release 1.4"
+   * - E2
+     - After a ring reset, the ring node's packet parser left reset one
+       edge before ``ring_out_valid``'s register, so a ring word at the
+       fifth ``ring_clk`` edge was parsed as a header without being
+       forwarded, and every later packet was misframed until the next
+       ring reset.
+     - serious
+     - Release 1.5: the parser resets with the ring's handshake reset, and
+       the Resets section states that a register acting on a port input
+       without a handshake leaves reset with that port's handshake
+       register; made as a metal-only ECO on release 1.4's layout, eleven
+       pins moved and no cell added (``make eco2`` at commit 3a264e3,
+       layout eco2-1, views at 88f4fcc).
+     - bench run ``test=reset,seed=1,then=ring_early_word`` (fails on
+       release 1.4's RTL, ``make eco2-test-on-1.4``); sign-off runs
+       full-12 (``mfr``), eco1-full-2 (``mfr_eco1``), eco2-full-1 and
+       release run rel-6 (``mfr_eco2``);
+       run record "Release 1.5"

@@ -8,11 +8,15 @@ on the east edge. The configuration ring, both clocks, both resets and scan
 use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
-Release 1.4 is layout eco1-1, a metal-only change of release 1.3's layout
-route-10 in which DROP_COUNT and ERROR_COUNT hold at 0xFFFF (Release 1.4,
-below). Its placement, pins, outline, clock tree and abstract are those of
-route-10, and its timing models lie within 1.24 ps of route-10's. Both
-layouts are signed off (run record "Release 1.4"). Release 1.3 adds 63 clusters of spare cells for metal-only
+Release 1.5 is layout eco2-1, a metal-only change of release 1.4's layout
+eco1-1 in which the ring node ignores a ring word that arrives before it
+acts after a ring reset (Release 1.5, below). Release 1.4 is eco1-1, a
+metal-only change of release 1.3's layout route-10 in which DROP_COUNT and
+ERROR_COUNT hold at 0xFFFF (Release 1.4, below). The placement, pins,
+outline, clock tree and abstract of both are those of route-10; release
+1.4's timing models lie within 1.24 ps of route-10's, and release 1.5's
+within 6.1 ps of release 1.4's, on ``ring_clk`` arcs only. The three
+layouts are signed off (run records "Release 1.4" and "Release 1.5"). Release 1.3 adds 63 clusters of spare cells for metal-only
 changes and keeps at least 6 ps of hold at FF; its ports, budgets, pins,
 outline, abstract openings and chains' lengths are those of release 1.2
 (layout route-8). Figures say which layout or run they were
@@ -245,7 +249,10 @@ The port handshake registers are low at the latest from the sixth rising
 edge of their clock after the reset input falls. A neighbour must take no
 transfer before that edge, because until then an output can show anything,
 including ``cand_valid`` high with a random beat after power-up. After the reset input
-rises, the domain acts from the sixth rising edge of its clock.
+rises, the handshake registers act from the sixth rising edge of their
+clock. From release 1.5 the ring node also parses words only from that
+edge: a ring word that a neighbour sends earlier is neither forwarded nor
+parsed.
 
 =============== =========== ==================== =====================================
 port            reset       while it is held     after release
@@ -293,7 +300,9 @@ of the first node is the header ``0x8002`` followed by the data word
 After power-up the engine is programmed as follows:
 
 1. Release both resets as above. After a ring reset the node takes the
-   first valid word as a header.
+   first valid word from the sixth ``ring_clk`` edge after the release as
+   a header (from release 1.5; earlier releases parse a word at the fifth
+   edge without forwarding it).
 2. Read ID (0x00), which returns ``0x4D46``, to confirm the node's position.
 3. Write FRAME_WIDTH (0x02) with W8, FRAME_HEIGHT (0x03) with H8 and
    CAND_SIZE (0x04) with 0 to 3 for S = 8, 16, 32 and 64, one packet each.
@@ -611,6 +620,47 @@ No min library changed more than its max library (1.12 ps at SS).
 ``scan_out[15]`` leaves the block on the south edge beside the clusters
 that the error counter uses. A chip timed with release 1.3's views should
 be timed again with release 1.4's, but no arc moved by more than 1.24 ps.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the ring node alone. After ``ring_rst_n`` rises, the
+node neither forwards nor parses a ring word before the sixth
+``ring_clk`` edge: a word that a neighbour sends at the fifth edge, which
+release 1.4 parsed as a header without forwarding it, now leaves no
+trace, and the first word from the sixth edge is a header. A ring
+controller that sends its first word from the sixth edge sees no change. Nothing else in the ports' function changes.
+
+The change moves eleven gate pins of the ring node onto the ring's
+handshake reset and reroutes seven nets. No cell was added, moved or
+removed, and fill, taps, pins, outline and the clock tree are unchanged,
+so a chip floorplan built around release 1.3 or 1.4 takes release 1.5 as
+it is. The abstract is identical to release 1.4's (views/eco2/mfr.lef),
+and so are the budgets in the SDCs of both modes; the ``ring_clk`` ports'
+budgets now refer to ``u_ring_node/shadow[8]``, a register at the same
+mean clock arrival.
+
+The timing models of release 1.5 (views/eco2/) were compared with release
+1.4's (views/eco1/) arc by arc with ``tools/compare_models.py``. The
+rerouted reset nets run along the south edge beside the ring's output
+wires, so the clock-to-output arcs of ``ring_out_data`` moved most:
+
+========= ======= ================ ==============================================
+library   tables  largest change   where
+========= ======= ================ ==============================================
+func SS   1,366   6.10 ps          ``ring_out_data[15]`` from ``ring_clk``, fall
+func TT   1,366   4.30 ps          ``ring_out_data[15]`` from ``ring_clk``, fall
+func FF   1,366   3.30 ps          ``ring_out_data[12]`` from ``ring_clk``, fall
+shift SS  1,438   6.10 ps          ``ring_out_data[15]`` from ``ring_clk``, fall
+shift FF  1,438   3.30 ps          ``ring_out_data[12]`` from ``ring_clk``, fall
+========= ======= ================ ==============================================
+
+No min library changed more than its max library (5.50 ps at SS).
+Leaving ``ring_out_data`` out, the largest change is 2.85 ps
+(``scan_in[14]`` setup to ``ring_clk`` in mode shift at SS), and leaving
+every ``ring_clk`` arc out, 0.03 ps. Against the ring's 10 ns period these
+are small, but a chip timed with release 1.4's views should be timed again
+with release 1.5's.
 
 Open items
 ----------

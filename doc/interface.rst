@@ -157,7 +157,9 @@ The ring carries 16-bit words. Each node registers the ring: a word on
 with ``ring_out_valid`` one ``ring_clk`` cycle later, changed only as below.
 Words pair into packets of a header and a data word. After ring reset the
 first valid word is a header, and valid words then alternate between header
-and data; gaps are allowed anywhere.
+and data; gaps are allowed anywhere. The node takes words from the sixth
+``ring_clk`` edge after ``ring_rst_n`` rises; from release 1.5 a word
+before that edge leaves no trace, as one does while the reset is held.
 
 Header word:
 

@@ -596,9 +596,16 @@ no reset. The reset synchronizer flip-flops are the only non-scan registers.
 
 The handshake registers of the ports (``rec_tready``, ``cand_valid``,
 ``ring_out_valid``) take reset from the first tree level, one cycle before
-the logic behind them, and leave reset with the last tree level, after it.
-No port therefore accepts or offers a transfer while the logic behind it is
-in reset, and no output is gated by a reset.
+the logic behind them, and leave reset one edge after the leaves, after
+it. A register that acts on a port input without a handshake leaves reset
+with that port's handshake register: the ring input has no ready, so the
+ring node's packet parser (``expect_data``, ``serve``, ``serve_write``,
+``serve_addr``) takes the handshake reset of ``ring_out_valid``. The
+unpacker's control registers see ``rec_tvalid`` only through
+``rec_tready``, and the packer's see ``cand_ready`` only through
+``cand_valid``. No port therefore accepts or
+offers a transfer while the logic behind it is in reset, and no output is
+gated by a reset.
 
 =================== ======================================================
 reset               effect
@@ -639,11 +646,14 @@ Minimum reset lengths, with both clocks running:
 - ``ring_rst_n``: 4 ``ring_clk`` cycles (synchronizer 2, tree 1, and one
   cycle for the core to see the request low).
 
-After a reset input rises, its domain acts from the sixth rising clock edge:
-the synchronizer's two stages, the tree's root and leaves, and the edge at
-which the rise is first seen. A ring word is served, and ``rec_tready`` can
-rise, no earlier than that edge. The port handshake registers are low, at
-the latest, from the sixth rising edge after a reset input falls.
+After a reset input rises, the synchronizer's two stages and the tree's
+root and leaves take the first four rising clock edges: the leaves release
+the control logic at the fifth edge, and the handshake registers, with the
+ring node's parser, release at the sixth. A ring word is taken, and
+``rec_tready`` can rise, no earlier than the sixth edge; a ring word before
+it leaves no trace, as one does while the reset is held. The port handshake
+registers are low, at the latest, from the sixth rising edge after a reset
+input falls.
 
 Scan
 ----
@@ -781,6 +791,22 @@ incrementer move from the event register's QN to that NAND2, so the
 increment is gated exactly where the RTL gates it. The clusters and pins
 are listed in ``eco/eco1_spares.txt``.
 
+Ring parser reset, release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the ring node's packet parser resets with the ring's
+handshake reset (Resets), so a ring word before the sixth ``ring_clk`` edge
+after ``ring_rst_n`` rises is neither forwarded nor parsed. In the RTL the
+parser's reset term is ``ring_rst_hs`` in place of ``ring_rst``.
+
+The change is a metal-only ECO on release 1.4's routed layout, made as
+release 1.4's was: its patches in ``eco/`` apply to the copy after release
+1.4's. It adds no cell. The parser's reset enters its next-state logic at
+eleven gate pins, each of which reaches one parser register and no other;
+two of them move from the reset leaf to the handshake reset
+(``u_ring_reset/_5_``) and nine from the leaf's inverse to the handshake
+register's QN. The pins are listed in ``eco/eco2_map.txt``.
+
 Derivation of the main sizes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -843,6 +869,14 @@ counters (Counter saturation, release 1.4) made in metal alone by ``make
 eco1`` at commit b4c6713, with its views committed at 64a976f. ``make
 signoff`` on a clean checkout of commit 64a976f signed off both layouts: full-11 at
 ``mfr`` and eco1-full-1 at ``mfr_eco1``, whose release run rel-5 passed.
+
+Release 1.5 is layout eco2-1: release 1.4's layout with the ring parser's
+reset (Ring parser reset, release 1.5) made in metal alone by ``make
+eco2`` at commit 3a264e3, with the views of all three layouts committed at
+88f4fcc. ``make signoff`` in a checkout of commit 88f4fcc signed off all
+three layouts: full-12 at ``mfr`` (route-11, a rebuild of route-10),
+eco1-full-2 at ``mfr_eco1`` (eco1-2) and eco2-full-1 at ``mfr_eco2``,
+whose release run rel-6 passed.
 
 Three changes were made after the freeze. The first two answer reports of
 the routed layout route-2, and the third a failing bench case:

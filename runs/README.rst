@@ -53,11 +53,17 @@ route-10  route-9, extraction    GDS        60,136    +28.3    0        +12.0   
           apart (l)
 eco1-1    route-10, saturating   GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
           counters (m)
+route-11  route-10's inputs on a  GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
+          new machine (n)
+eco1-2    route-11, saturating   GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
+          counters (n)
+eco2-1    eco1-2, ring parser    GDS        60,136    +28.3    0        +12.0      0         0     8,373 (c)
+          reset (o)
 ========= ====================== ========== ========= ======== ======== ========== ========= ===== ============
 
 (a) synthesized standard-cell area.
 (b) synthesized cells; the placed count was not kept.
-(c) from the whole sign-off run on the layout (full-1 to full-11 and eco1-full-1), fillers left out.
+(c) from the whole sign-off run on the layout (full-1 to full-12, eco1-full-1, eco1-full-2 and eco2-full-1), fillers left out.
 (d) built with a filler setting that was not committed at the time; the
 committed flow has it since route-2.
 (e) ``make signoff`` on a clean checkout of commit 98920b9.
@@ -79,6 +85,14 @@ on route-9's routed database (release 1.3).
 (m) ``make eco1`` on a clean checkout of commit b4c6713: release 1.4's
 metal-only ECO on route-10's final database, 22 spare cells used and 65
 nets routed again; figures from its sign-off run eco1-full-1.
+(n) ``make final eco1`` on the checkout of commit 3a264e3 (release 1.5's
+ECO stage) on a machine that held no build: every stage report of
+route-11 equals route-10's, and the views of route-11 and eco1-2, written
+again, equal the committed ones of route-10 and eco1-1; sign-off runs
+full-12 and eco1-full-2.
+(o) ``make eco2`` in the same checkout: release 1.5's metal-only ECO on
+eco1-2's final database, eleven pins moved, no cell added and 7 nets
+routed again; figures from its sign-off run eco2-full-1.
 
 Records of the runs that decided something are in this folder:
 ``synthesis_script.rst`` (place-1 and place-2), ``first_placement.rst``
@@ -95,7 +109,9 @@ clock gate duty, and the hold buffers of route-4's scan chains),
 ``release_1_2.rst`` (route-7, route-8, full-7 and full-8),
 ``release_1_3.rst`` (place-8, route-9, route-10, full-9, full-10 and the
 release run rel-4), ``release_1_4.rst`` (eco1-trial, eco1-1, full-11,
-eco1-full-1 and the release run rel-5),
+eco1-full-1 and the release run rel-5), ``release_1_5.rst`` (route-11,
+eco1-2, eco2-1, full-12, eco1-full-2, eco2-full-1 and the release run
+rel-6),
 ``macro_clock_gating.rst`` (gplace-1, gcts-1 and gcts-2, the gated macro
 clocks) and ``scan_restitch.rst`` (cts-2 and cts-3, the chains stitched
 again after the clock tree). The layout picture of route-10's cells by unit,
@@ -104,6 +120,8 @@ with the spare cell clusters framed, is ``place.png``, made by
 route-10 is ``final.png``, made by
 ``scripts/gds_picture.py`` from the GDS; ``eco1.png`` shows the spare
 cells that release 1.4 uses and its new wires, made by
-``scripts/eco_picture.py`` from eco1-1's DEF. ``signoff.csv`` holds the main
-figures of full-11 (``mfr``) and eco1-full-1 (``mfr_eco1``), written by
-``signoff run --record``.
+``scripts/eco_picture.py`` from eco1-1's DEF, and ``eco2.png`` the gates
+whose pins release 1.5 moves and the rerouted reset nets, made by the
+same script from eco2-1's DEF. ``signoff.csv`` holds the main figures of
+full-12 (``mfr``), eco1-full-2 (``mfr_eco1``) and eco2-full-1
+(``mfr_eco2``), written by ``signoff run --record``.

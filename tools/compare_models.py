@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Arc-by-arc difference of two sets of the block's timing models.
 
-usage: compare_models.py OLD_FOLDER NEW_FOLDER
+usage: compare_models.py OLD_FOLDER NEW_FOLDER [SKIP_PATTERN]
+
+Tables whose name matches SKIP_PATTERN (a regular expression) are left out
+of the comparison, so that the largest change elsewhere shows.
 """
 import glob
 import os
@@ -48,6 +51,7 @@ def arcs(path):
 
 def main():
     old_folder, new_folder = sys.argv[1:3]
+    skip = re.compile(sys.argv[3]) if len(sys.argv) > 3 else None
     libraries = sorted(glob.glob(os.path.join(old_folder, "mfr_*.lib")))
     if not libraries:
         sys.exit("compare_models: no mfr_*.lib in %s" % old_folder)
@@ -63,7 +67,11 @@ def main():
             sys.exit("compare_models: %s: tables differ: %s" % (name, sorted(set(old) ^ set(new))[:5]))
         largest = 0.0
         where = ""
+        compared = 0
         for key in old:
+            if skip and skip.search(key):
+                continue
+            compared += 1
             if len(old[key]) != len(new[key]):
                 sys.exit("compare_models: %s: table sizes differ at %s" % (name, key))
             for first, second in zip(old[key], new[key]):
@@ -71,7 +79,7 @@ def main():
                     largest = abs(first - second)
                     where = key
         worst = max(worst, largest)
-        print("%-24s %5d tables, largest difference %.3f (ps or fF) at %s" % (name, len(old), largest, where or "-"))
+        print("%-24s %5d tables, largest difference %.3f (ps or fF) at %s" % (name, compared, largest, where or "-"))
     print("largest difference over %d libraries: %.3f" % (len(libraries), worst))
 
 

@@ -12,9 +12,40 @@ slow corner (SS, 0.63 V, 100 C), with seven SRAM macros.
 The routed layout of run route-10, M2 to M7 (scripts/gds_picture.py on the
 GDS). runs/place.png shows route-10's cells coloured by unit, with the 63
 spare cell clusters framed in red (scripts/layout_picture.py on the final
-DEF), and runs/eco1.png the four clusters that release 1.4 uses, with the
+DEF), runs/eco1.png the four clusters that release 1.4 uses, with the
 counter registers in blue and the wires of every net on the used spares
-(scripts/eco_picture.py on eco1-1's DEF).
+(scripts/eco_picture.py on eco1-1's DEF), and runs/eco2.png the eleven
+gates whose reset pins release 1.5 moves, with the ring parser's
+registers in blue and the two rerouted reset nets (the same script on
+eco2-1's DEF, with its map).
+
+**Release 1.5** is release 1.4's layout with one more metal-only change,
+the ECO layout eco2-1: after a ring reset the ring node's packet parser
+leaves reset with the ring's handshake register, so a ring word at the
+fifth `ring_clk` edge after the release leaves no trace instead of
+misframing every later packet (specification, Resets). The RTL change and
+the new bench test `ring_early_word` are patches in eco/ applied after
+release 1.4's, and `make eco2` moves eleven gate pins of release 1.4's
+final database from the ring reset leaf to the handshake reset, with no
+cell added, and routes only the seven touched nets again
+(runs/release_1_5.rst). The test fails on release 1.4's RTL (`make
+eco2-test-on-1.4`) and passes on the patched RTL and on the ECO netlist.
+`make signoff SIGNOFF_ARGS=--record` in a checkout of commit 88f4fcc with
+no uncommitted change, whose build folder held the three layouts so that
+no layout stage ran again, signed off every configuration, the three side
+by side: full-12 at `mfr` (release 1.3's layout route-11, a rebuild of
+route-10 on this machine with equal stage reports and views) ended
+`SIGNOFF PASS mfr: 29 passed`, eco1-full-2 at `mfr_eco1` (release 1.4's
+eco1-2) `SIGNOFF PASS mfr_eco1: 30 passed`, and eco2-full-1 at `mfr_eco2`
+(release 1.5's eco2-1) `SIGNOFF PASS mfr_eco2: 30 passed`, with no cell
+added, moved or removed, 7 nets routed again, the new test passing on the
+ECO netlist, and the project's checks passing on all three routed
+databases. The release run rel-6 (`signoff run signoff/mfr_eco2.toml
+--release`, same checkout) ended `SIGNOFF PASS mfr_eco2: 31 passed`. Release 1.3's RTL, bench, model, constraints and
+flow and release 1.4's patches are unchanged, so `make final` and `make
+eco1` still build route-10 and eco1-1; release 1.4's ECO script
+`eco/eco1.tcl` became the shared `eco/eco.tcl` (commit 3a264e3), and every
+script and patch in eco/ is still used by `make`.
 
 **Release 1.4** is release 1.3's layout route-10 with one metal-only
 change, the ECO layout eco1-1: DROP_COUNT and ERROR_COUNT hold at 0xFFFF
@@ -22,18 +53,8 @@ instead of wrapping (interface, Registers). The change is kept as patches
 in eco/ that `make` applies to a copy of the RTL, model, bench and design
 description, and `make eco1` maps it onto 22 spare cells of four clusters
 on route-10's final database and routes only the touched nets again
-(runs/release_1_4.rst). Release 1.3's RTL, bench, model, constraints and
-flow are unchanged, so `make final` still builds route-10. `make signoff`
-(with `--record`) on a clean checkout of commit 64a976f, whose build folder
-already held route-10 and eco1-1 so that no layout stage ran again, signed
-off both configurations in turn: full-11 at `mfr` (release 1.3's layout) ended `SIGNOFF PASS mfr:
-28 passed`, and eco1-full-1 at `mfr_eco1` (release 1.4's) ended
-`SIGNOFF PASS mfr_eco1: 29 passed`, with no cell added, moved or
-removed (`frozen` and the goals `cells_added`, `cells_removed` and
-`cells_moved` at 0), 65 nets routed again, the saturation runs passing
-on the ECO netlist, and the project's checks passing on both routed
-databases. The release run rel-5 (`signoff run signoff/mfr_eco1.toml
---release`, same tree) ended `SIGNOFF PASS mfr_eco1: 30 passed`.
+(runs/release_1_4.rst). Its sign-off runs eco1-full-1 and eco1-full-2
+and its release run rel-5 passed (`SIGNOFF PASS mfr_eco1`).
 
 Release 1.3 is layout route-10: the clean build of commit ffbc7dd
 (route-9) with its repair round run again at commit b1f4874, whose views
@@ -63,11 +84,14 @@ commits.
 
 Every figure below comes from layout route-10 and its sign-off run full-10
 (runs/release_1_3.rst), unless the last column says otherwise. Sign-off
-run full-11, the `mfr` part of release 1.4's `make signoff`, gave the same
-figures on route-10. Release 1.4's ECO layout eco1-1 (sign-off run
-eco1-full-1) gives the same figures except those in runs/release_1_4.rst,
-Before and after: setup +177.6 ps at TT and +243.2 ps at FF, and the wire,
-via and synthesized cell counts.
+runs full-11 and full-12 (on route-11, the rebuild of route-10) gave the
+same figures. Release 1.4's ECO layout eco1-1 (sign-off runs eco1-full-1
+and eco1-full-2) gives the same figures except those in
+runs/release_1_4.rst, Before and after: setup +177.6 ps at TT and +243.2
+ps at FF, and the wire, via and synthesized cell counts. Release 1.5's
+eco2-1 (eco2-full-1) gives release 1.4's figures except the wire (294,930
+um), via and synthesized cell counts (runs/release_1_5.rst, Before and
+after).
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -75,6 +99,9 @@ via and synthesized cell counts.
 | saturating counters, release 1.4 | DROP_COUNT and ERROR_COUNT hold at 0xFFFF, the other counters wrap, core reset clears all (interface, Registers) | bench runs `test=malformed,then=saturate_drop` and `test=frames,then=saturate_error` pass on the patched RTL and on the ECO netlist, and fail on release 1.3's RTL | eco1-full-1 (`bench`, `gatesim`) |
 | metal-only ECO, release 1.4 | no cell added, moved or removed; placement, base layers, pins, outline and clock tree as release 1.3's | `frozen` 6 of 6 passed; cells added, removed, resized and moved 0; 65 nets routed again; 22 spares of four clusters used | eco1-full-1 |
 | port timing, release 1.4 against 1.3 | the chip's floorplan and timing take release 1.4 as they are | abstract identical; every budget unchanged; every timing model arc within 1.24 ps (`scan_out[15]` from `ring_clk` at SS) | `tools/compare_models.py` on views/ and views/eco1/ |
+| ring parser reset, release 1.5 | after `ring_rst_n` rises, a ring word before the sixth `ring_clk` edge leaves no trace; the parser leaves reset with `ring_out_valid`'s register (specification, Resets) | bench run `test=reset,seed=1,then=ring_early_word` passes on the patched RTL and on the ECO netlist, and fails on release 1.4's RTL with the reported words | eco2-full-1 (`bench`, `gatesim`), `make eco2-test-on-1.4` |
+| metal-only ECO, release 1.5 | no cell added, moved or removed; placement, base layers, pins, outline and clock tree as release 1.4's | `frozen` 6 of 6 passed; cells added, removed, resized and moved 0; 11 pins moved, 7 nets routed again, no spare used | eco2-full-1 |
+| port timing, release 1.5 against 1.4 | the chip's floorplan and timing take release 1.5 as they are | abstract identical; every budget unchanged; timing model arcs within 6.1 ps (`ring_out_data[15]` from `ring_clk` at SS), `core_clk` arcs within 0.03 ps | `tools/compare_models.py` on views/eco1/ and views/eco2/ |
 | hold margin, release 1.3 | at least 6 ps at FF in both modes (specification, Hold margin) | +12.0 ps in func and in shift | full-10 goal `hold_slack_ns` |
 | spare cells, release 1.3 | clusters on a grid, every register within the stated distance (specification, Spare cells) | 63 complete clusters, 882 spares and 126 ties, 130.4 um2; 6,656 registers in the open within 18.3 um (limit 20), 966 in pin channels within 54.7 um (limit 60) | `make check-spares` on route-10 |
 | fit rate, S = 8 and 16 | at most 4.0 cycles a fit | 4.000 at both | bench runs `test=workload`, `test=sustained16`, full-10 |
@@ -135,10 +162,15 @@ Closed:
 - equivalence with the RTL, slew and clock-pin slew, which full-2 and full-3 missed;
 - the repair round on a routed database, which starts on every class that sign-off judges.
 
+Closed in release 1.5:
+- the ring node's packet parser resets with the ring's handshake reset, so that no register acts on a port input without a handshake before that port's handshake register does (specification, Resets), as patches in eco/ applied after release 1.4's by `make eco2-source`, with the bench test `ring_early_word` chained after `test=reset,seed=1` and `make eco2-test-on-1.4`, which requires the bench to fail on release 1.4's RTL, on that run alone;
+- the metal-only ECO as a scripted stage on release 1.4's layout (`make eco2`): the netlist difference against release 1.4's synthesis (11 registers), eleven pins moved by `eco/eco2_map.txt` with no cell added, the cone check (which counts a register copy made by placement as its original) and its broken map (`make eco2-broken`), and the sign-off configuration `mfr_eco2`; one ECO script for both releases (`eco/eco.tcl`, was `eco/eco1.tcl`) and shared make recipes (`eco/eco.mk`);
+- `make signoff` builds and signs off all three configurations, the views and sign-off runs side by side; the views of release 1.5 in views/eco2/, compared by `mfr_eco2` and arc by arc with release 1.4's.
+
 Closed in release 1.4:
 - DROP_COUNT and ERROR_COUNT saturate, as patches in eco/ applied by `make eco1-source` to a copy, with two saturation tests chained after existing runs (sign-off allows twelve runs);
-- the metal-only ECO as a scripted stage (`make eco1`): the patched RTL's synthesis, the netlist difference (`eco/netlist_diff.py`), the mapping onto spare cells (`eco/eco1_spares.txt`, `eco/eco1.tcl`) with a check that stops a wrong map (`make eco1-broken`), incremental routing of the touched nets, and its own sign-off configuration `mfr_eco1` with a `[frozen]` table and the cell goals;
-- `make signoff` builds and signs off both configurations, with the project's checks on both routed databases (`make eco1-checks` counts the used spares as used);
+- the metal-only ECO as a scripted stage (`make eco1`): the patched RTL's synthesis, the netlist difference (`eco/netlist_diff.py`), the mapping onto spare cells (`eco/eco1_spares.txt`, then `eco/eco1.tcl`) with a check that stops a wrong map (`make eco1-broken`), incremental routing of the touched nets, and its own sign-off configuration `mfr_eco1` with a `[frozen]` table and the cell goals;
+- `make signoff` builds and signs off both configurations, with the project's checks on both routed databases (`make eco1-checks` counts the used spares as used; `make eco2-checks` counts the same 22);
 - the views of release 1.4 in views/eco1/, compared by `mfr_eco1`, and an arc-by-arc comparison with release 1.3's (`tools/compare_models.py`).
 
 Closed in release 1.3:
@@ -164,7 +196,8 @@ Open:
 - the enable of the output buffers' read gates starts at the `cand_ready` port, so the chip's `cand_ready` budget also bounds the gate's setup (+116.3 ps after the tree on gcts-2, runs/macro_clock_gating.rst);
 - a rebuild does not always repeat the committed timing models exactly: one clean build of a61d1ef on another machine gave arcs up to 0.7 ps away from them. The views step repeated route-8's func SS views byte for byte at 1, 4 and 8 threads, so the difference lies in the layout or the tools; `make views` now records the tool versions and the hashes of the final DEF and the kit files in build/views/inputs.txt, and the cause is still open;
 - no monitor has been placed in the keep-out against the abstract, and no chip-level or flat timing of the block has been run;
-- release 1.4's ECO repeats the repair rounds' detailed-route retry and rule handling (`eco/eco1.tcl` against `flow/eco.tcl`, `duplicates --change`), because release 1.3's flow stays unchanged so that `make` rebuilds route-10;
+- the ECO script repeats the repair rounds' detailed-route retry and rule handling (`eco/eco.tcl` against `flow/eco.tcl`, `duplicates --change`), because release 1.3's flow stays unchanged so that `make` rebuilds route-10;
+- release 1.5's test offers the early ring word only at the fifth edge after a minimum-length ring reset; no run offers words at the edges before it;
 - the spare cell check still counts the four clusters that release 1.4 used as complete, though each has lost its only NOR4, so a later change near the ring node has fewer spares than the distance rule suggests;
 - a register in a pin channel can lie up to 60 um from a complete cluster (54.7 um on route-10), where a change adds about 107 ps at SS instead of about 41.5 ps.
 - repeated code: the list of one corner's Liberty files is read by the same lines in flow/views_timing.tcl, scripts/scan_hold.tcl and scripts/scan_en_figures.tcl, and each project check has its own small pass/FAIL printer (`duplicates --change` on release 1.3).
@@ -189,11 +222,13 @@ script of its own for clock slew.
 
 ## Hand-off views
 
-Two sets of views are committed. views/ holds release 1.3's, written by
+Three sets of views are committed. views/ holds release 1.3's, written by
 `make views` from route-10 and compared by `signoff/mfr.toml`; views/eco1/
 holds release 1.4's, written by `make eco1-views` from the ECO layout
-eco1-1 and compared by `signoff/mfr_eco1.toml`. Both are rebuilt by `make
-signoff`, and release 1.3's stay buildable from the same commit.
+eco1-1 and compared by `signoff/mfr_eco1.toml`; views/eco2/ holds release
+1.5's, written by `make eco2-views` from eco2-1 and compared by
+`signoff/mfr_eco2.toml`. All three are rebuilt by `make signoff`, and each
+release stays buildable from the same commit.
 
 `make views` (also run by `make signoff`, ahead of the sign-off command)
 writes into build/views/ from the final layout: the GDS, the LEF abstract,
@@ -227,14 +262,16 @@ Python 3 with NumPy, and Tcl 8.6.
     .ci/run
 
 It runs `make ci`: `signoff run signoff/mfr.toml --only lock,design,bench,coverage,mutants`;
-`signoff run signoff/mfr_eco1.toml --only design,bench` on release 1.4's patched copy;
+`signoff run signoff/mfr_eco1.toml --only design,bench` and `signoff run
+signoff/mfr_eco2.toml --only design,bench` on the patched copies of
+releases 1.4 and 1.5;
 the flow from synthesis through placement, which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply pin; the floorplan check (`make check-floorplan`) and
 its deliberate failure on a copy with a macro and a wire in the keep-out
 (`make check-floorplan-broken`); `signoff run --early` on the placed
 database; and the project's checks (`make checks`) on the placed
-database. On a clean checkout of commit 64a976f with an empty HOME it took 39 minutes, beside a `make signoff` run on the same 15 cores (20 to 21 minutes on commits c8e426c and d9672e0).
+database. On a clean clone of commit 3a264e3 with an empty HOME it took 24 minutes, beside release 1.5's ECO and sign-off runs on the same 15 cores (39 minutes on commit 64a976f).
 
 ## Repository
 
@@ -251,16 +288,19 @@ database. On a clean checkout of commit 64a976f with an empty HOME it took 39 mi
 | scripts/ | the project's own checks and database scripts |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | table of runs, run records, layout pictures |
-| views/ | committed hand-off views: abstract, SDC of each mode, timing models (written by `make views`); views/eco1/ holds release 1.4's (`make eco1-views`) |
-| eco/ | release 1.4's change: patches of the RTL, model, bench and design description, the ECO script, its spare map, the netlist difference and its make rules |
+| views/ | committed hand-off views: abstract, SDC of each mode, timing models (written by `make views`); views/eco1/ and views/eco2/ hold releases 1.4's and 1.5's (`make eco1-views`, `make eco2-views`) |
+| eco/ | the changes of releases 1.4 and 1.5: patches of the RTL, model, bench and design description, the shared ECO script, the maps (`eco1_spares.txt`, `eco2_map.txt`), the netlist difference and the make rules (`eco.mk`, `eco2.mk`); every one is used by `make`, since release 1.5 is built on release 1.4's layout |
 | tools/ | generators of committed files |
 
 `make place` builds the placed database in build/flow/ and `make final`
 the routed one with its GDS in build/mfr/ (keep build/ a link to a folder
 outside the checkout), each stage rebuilt only when the content of its
-inputs changes. `make signoff` rebuilds everything and then writes the
-views and runs the sign-off command and the project's checks, first for
-release 1.3's layout (`mfr`) and then for release 1.4's ECO on it
-(`make eco1`, build/eco1/, `mfr_eco1`); from a clean
-checkout the flow reached the final layout of route-6 in 159 minutes with
-a second build beside it on the same 15 cores, the views took 17 minutes and the sign-off run 25 (runs/release_1_1.rst).
+inputs changes. `make signoff` rebuilds everything, release 1.4's ECO on
+release 1.3's layout (`make eco1`, build/eco1/) and release 1.5's on
+release 1.4's (`make eco2`, build/eco2/) included, and then writes the
+views and runs the sign-off command for the three layouts side by side
+(`mfr`, `mfr_eco1`, `mfr_eco2`, each logged in build/signoff/), with the
+project's checks on each layout in turn beside them. On a machine with no
+build, `make final` reached route-11 in 75 minutes, `make eco1` and `make
+eco2` took 14 minutes each, and `make signoff` on the built layouts 42
+minutes (runs/release_1_5.rst).
