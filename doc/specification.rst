@@ -596,8 +596,8 @@ no reset. The reset synchronizer flip-flops are the only non-scan registers.
 
 The handshake registers of the ports (``rec_tready``, ``cand_valid``,
 ``ring_out_valid``) take reset from the first tree level, one cycle before
-the logic behind them, and leave reset one edge after the leaves, after
-it. A register that acts on a port input without a handshake leaves reset
+the logic behind them, and leave reset one edge after the leaves release
+that logic. A register that acts on a port input without a handshake leaves reset
 with that port's handshake register: the ring input has no ready, so the
 ring node's packet parser (``expect_data``, ``serve``, ``serve_write``,
 ``serve_addr``) takes the handshake reset of ``ring_out_valid``. The
