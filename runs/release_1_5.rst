@@ -80,7 +80,10 @@ fails, and fails on that run alone. It did, with the words of the fault::
     runs that failed: test=reset,seed=1,then=ring_early_word
 
 On the patched copy sign-off's design and bench checks passed (14 of 14,
-16 of 16), in CI too.
+16 of 16), in CI too. The target was also seen to fail on the wrong input:
+the same bench check, run by hand on a scratch copy of the patched
+sources, passes, which is the case in which the target stops with an
+error.
 
 The netlist difference
 ----------------------
@@ -294,6 +297,8 @@ Not run
 -------
 
 - No chip-level timing with the new views was run.
+- ``make eco2-test-on-1.4`` itself was not run on an input where the
+  bench passes; only the bench check it relies on was run there (above).
 - The bench checks the early word at the fifth edge only with the
   minimum ring reset; no run offers a word at the edges 2 to 4, which the
   synchronizer and tree hold in reset in the same way.
