@@ -9,8 +9,8 @@ use the south edge. Function, ports and registers are specified in the
 Charadrius-MFR specification and the Charadrius-MFR interface.
 
 Release 1.5 is layout eco2-1, a metal-only change of release 1.4's layout
-eco1-1 in which the ring node ignores a ring word that arrives before it
-acts after a ring reset (Release 1.5, below). Release 1.4 is eco1-1, a
+eco1-1 in which the ring node ignores a ring word that arrives before the
+sixth ``ring_clk`` edge after ``ring_rst_n`` rises (Release 1.5, below). Release 1.4 is eco1-1, a
 metal-only change of release 1.3's layout route-10 in which DROP_COUNT and
 ERROR_COUNT hold at 0xFFFF (Release 1.4, below). The placement, pins,
 outline, clock tree and abstract of both are those of route-10; release

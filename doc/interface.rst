@@ -208,9 +208,9 @@ FRAME_COUNT, DROP_COUNT, ERROR_COUNT and STATUS[3] follow the unpacker,
 which holds up to two beats that the port has accepted, so while the engine
 has no room they can leave out the last two beats accepted. A ring reset
 clears neither the counters nor the core's status: STATUS and the counters
-read 0 from the ring reset until the first status transfer after the ring
-acts. While the core is held in reset no transfer completes, so after a
-ring reset they read 0 all along.
+read 0 from the ring reset until the first status transfer after
+``ring_rst_n`` rises. While the core is held in reset no transfer completes,
+so after a ring reset they read 0 all along.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -622,9 +622,10 @@ ring_rst_n alone    the ring registers return to their reset values (engine
                     ``ring_out_valid`` is low. The core finishes its current
                     frame with its active set. The core keeps its staged
                     set until the ring's reset values reach it, within one
-                    ``ring_clk`` cycle after the ring acts. A frame that
-                    starts before then takes that set, and later frames
-                    wait for a commit with the engine enabled.
+                    ``ring_clk`` cycle after the sixth ``ring_clk`` edge
+                    after ``ring_rst_n`` rises. A frame that starts before
+                    then takes that set, and later frames wait for a
+                    commit with the engine enabled.
 both, with          both of the above; the engine starts as after
 ``core_rst_n``      power-up. If ``core_rst_n`` rises sooner, the core can
 rising at least 8   take the set committed before the ring reset, until the
